@@ -33,7 +33,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan globalplace place cts grt route final views ci signoff clean
+.PHONY: synth floorplan globalplace place cts grt route final ci signoff clean
 
 synth:
 	@test -n "$(strip $(DESIGN_FILES))" || { echo "no design files: design.json lists none"; exit 1; }
@@ -65,29 +65,85 @@ final: route
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # hand-off views
-# Each Liberty view is written in a session that has only its own corner loaded, because with several corners
-# the fast view takes the slow clock-to-output. The views are written from the final SDC without its driving
-# cells, because write_timing_model would count the clock port's driving cell into every arc.
-VIEWS = build/views/trg
-views: final
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc >$(RESULTS)/6_views.sdc
-	ln -sf 6_final.odb $(RESULTS)/6_views.odb
-	ln -sf 6_final.spef $(RESULTS)/6_views.spef
-	for corner in slow typ fast; do $(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner || exit 1; done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/trg_top.gds
-	cp $(RESULTS)/trg_top.lef $(VIEWS)/trg_top.lef
-	for corner in slow typ fast; do cp $(RESULTS)/trg_top_$$corner.lib $(VIEWS)/trg_top_$$corner.lib || exit 1; done
-	cp $(RESULTS)/6_final.v $(VIEWS)/trg_top.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/trg_top.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/trg_top.sdc
+include flow/views.mk
 
-# continuous integration: function, the flow through global placement, early sign-off and the floorplan check
+# kit update and ECO
+# The ECO is a flow variant of its own that starts from the base's routed database. A step runs again when the
+# digest of its inputs differs from its stamp.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trg/eco
+ECO_DIR = build/eco
+ECO_KIT = $(ECO_DIR)/kit
+ECO_RULES = $(ECO_KIT)/rcx/IHP_rcx_patterns.rules
+KIT_LIBERTY = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
+KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_LAYER_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(ECO_RULES) LAYER_PARASITICS_FILE=$(CURDIR)/$(ECO_KIT)/setRC.tcl
+ECO_OPENROAD = timeout 3600 openroad -exit -no_init -threads $(ECO_THREADS)
+ECO_THREADS = 8
+
+# Arguments: step, inputs, commands. The inputs' digest includes the base's final stamp.
+define eco_step
+	@mkdir -p $(STAMPS)
+	@digest=$$( (echo $(2); cat $(STAMPS)/final $(2)) 2>/dev/null | sha256sum | cut -c1-64); \
+	if [ "$$digest" = "$$(cat $(STAMPS)/eco_$(1) 2>/dev/null)" ]; then echo "eco $(1): up to date"; \
+	else rm -f $(STAMPS)/eco_$(1) && $(3) && echo $$digest > $(STAMPS)/eco_$(1); fi
+endef
+
+.PHONY: eco-kit eco-before eco eco-report
+eco-kit:
+	$(call eco_step,kit,eco/kit_update.py $(KIT_LIBERTY) $(KIT_RULES) $(KIT_LAYER_RC), \
+		python3 eco/kit_update.py --liberty $(KIT_LIBERTY) --rules $(KIT_RULES) --layer-rc $(KIT_LAYER_RC) \
+		--out $(ECO_KIT))
+
+# what the unchanged base misses under the updated kit, by class, corner and mode
+eco-before: final eco-kit
+	$(call eco_step,before,scripts/extract.tcl eco/eco_report.tcl scripts/clock_latency.tcl $(ECO_RULES) \
+		constraints/trg_func.sdc constraints/trg_shift.sdc, \
+		$(MAKE) --no-print-directory eco-report ECO_ODB=$(RESULTS)/6_final.odb ECO_LABEL=before)
+
+eco: eco-before
+	$(call eco_step,route,eco/eco.tcl $(ECO_KIT)/dont_use.txt $(ECO_KIT)/setRC.tcl flow/config.mk flow/route.mk \
+		$(STAMPS)/eco_before, \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			ECO_START=$(CURDIR)/$(RESULTS)/6_final.odb ECO_RULES=$(CURDIR)/$(ECO_RULES) \
+			ECO_DONT_USE=$(CURDIR)/$(ECO_KIT)/dont_use.txt ECO_SDC=$(CURDIR)/constraints/trg_func.sdc \
+			ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)/before/parasitics \
+			ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.0 && \
+		cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+		cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+		cp $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv && \
+		$(ECO_ORFS) do-6_report do-gds)
+	$(call eco_step,after,$(STAMPS)/eco_route eco/count_changes.tcl, \
+		$(MAKE) --no-print-directory eco-report ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_LABEL=after && \
+		FROZEN_ODB=$(RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_final.odb REPORT=$(ECO_DIR)/changes.rpt \
+			$(OPENROAD_CHECK) eco/count_changes.tcl >$(ECO_DIR)/changes.log 2>&1; status=$$?; \
+		grep '^eco changes' $(ECO_DIR)/changes.log; exit $$status)
+
+# extraction with the updated rules, then timing by class in both modes, and the clock check at both corners
+eco-report:
+	@mkdir -p $(ECO_DIR)/$(ECO_LABEL)
+	ODB_FILE=$(ECO_ODB) RULES=$(ECO_RULES) OUT_DIR=$(ECO_DIR)/$(ECO_LABEL)/parasitics \
+		$(ECO_OPENROAD) scripts/extract.tcl >$(ECO_DIR)/$(ECO_LABEL)/extract.log 2>&1 || \
+		{ tail $(ECO_DIR)/$(ECO_LABEL)/extract.log; exit 1; }
+	for mode in func shift; do \
+		ODB_FILE=$(ECO_ODB) SDC_FILE=constraints/trg_$$mode.sdc PARASITICS=$(ECO_DIR)/$(ECO_LABEL)/parasitics \
+		LABEL=$(ECO_LABEL) $(ECO_OPENROAD) eco/eco_report.tcl >$(ECO_DIR)/$(ECO_LABEL)/report_$$mode.log 2>&1 || \
+		{ tail $(ECO_DIR)/$(ECO_LABEL)/report_$$mode.log; exit 1; }; \
+	done
+	grep -h '^$(ECO_LABEL) ' $(ECO_DIR)/$(ECO_LABEL)/report_*.log
+	$(MAKE) --no-print-directory check-clock CHECK_ODB=$(ECO_ODB) CHECK_PARASITICS=$(ECO_DIR)/$(ECO_LABEL)/parasitics \
+		CHECK_DIR=$(ECO_DIR)/$(ECO_LABEL)/checks
+
+# continuous integration: function, the flow through global placement, early sign-off of both levels and the
+# floorplan check
 ci:
 	signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) globalplace
+	signoff run signoff/trg_eco.toml --only lock --out build/signoff/ci_lock_eco
+	$(MAKE) globalplace eco-kit
 	signoff run signoff/trg.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	signoff run signoff/trg_eco.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
 		CHECK_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(RESULTS)/2_floorplan.sdc
 
 # own checks
@@ -127,14 +183,14 @@ check-clock-%:
 		$(OPENROAD_CHECK) scripts/clock_latency.tcl >$(CHECK_DIR)/clock_$*.log 2>&1; status=$$?; \
 	$(CHECK_LINES) $(CHECK_DIR)/clock_$*.log; exit $$status
 
-check-hold:
+check-hold: eco-kit
 	@mkdir -p $(CHECK_DIR)
-	@ODB_FILE=$(CHECK_ODB) $(OPENROAD_CHECK) scripts/hold_buffers.tcl >$(CHECK_DIR)/hold.log 2>&1; status=$$?; \
+	@ODB_FILE=$(CHECK_ODB) BANNED_FILE=$(ECO_KIT)/dont_use.txt $(OPENROAD_CHECK) scripts/hold_buffers.tcl >$(CHECK_DIR)/hold.log 2>&1; status=$$?; \
 	$(CHECK_LINES) $(CHECK_DIR)/hold.log; exit $$status
 
 check-scan:
 	@mkdir -p $(CHECK_DIR)
-	@ODB_FILE=$(CHECK_ODB) CHAINS_FILE=$(RESULTS)/scan_chains.tsv OUT_DIR=$(CHECK_DIR)/scan scripts/scan_shift.sh \
+	@ODB_FILE=$(CHECK_ODB) CHAINS_FILE=$(dir $(CHECK_ODB))scan_chains.tsv OUT_DIR=$(CHECK_DIR)/scan scripts/scan_shift.sh \
 		>$(CHECK_DIR)/scan.log 2>&1; status=$$?; cat $(CHECK_DIR)/scan.log; exit $$status
 
 check-xprop:
@@ -142,19 +198,33 @@ check-xprop:
 	@OUT_DIR=$(CHECK_DIR)/xprop scripts/reset_xprop.sh >$(CHECK_DIR)/xprop.log 2>&1; status=$$?; \
 	cat $(CHECK_DIR)/xprop.log; exit $$status
 
-check-floorplan:
+check-floorplan: eco-kit
 	@mkdir -p $(CHECK_DIR)
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(abspath $(CHECK_ODB)) \
+		BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
 		>$(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
 	grep -E '^[^ ].{27} (PASS|FAIL|INFO)  |^check_floorplan' $(CHECK_DIR)/floorplan.log; exit $$status
 
-# full sign-off from a clean build: the command, then the own checks, every one of them run
+# full sign-off of both levels from a clean build: the flow, the ECO and the views, then the command on each level
+# and the own checks on each database, every one of them run
+SIGNOFF_FLAGS = $(if $(RELEASE),--release)
+SIGNOFF_CORES = 7
 signoff:
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) build/eco build/views build/checks build/checks_eco
 	$(MAKE) final
+	$(MAKE) views-trg
+	$(MAKE) eco
+	$(MAKE) views-trg_eco
 	status=0; \
-	signoff run signoff/trg.toml --out build/signoff/trg || status=1; \
+	signoff run signoff/trg.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/trg \
+		>build/signoff_trg.log 2>&1 & base=$$!; \
+	signoff run signoff/trg_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/trg_eco \
+		>build/signoff_trg_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -1 build/signoff_trg.log build/signoff_trg_eco.log; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_PARASITICS=build/signoff/trg_eco/parasitics \
+		CHECK_DIR=build/checks_eco || status=1; \
 	exit $$status
 
 clean:

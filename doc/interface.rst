@@ -507,6 +507,10 @@ Each reset acts alone.
      - the transfer whose address phase is in the first hclk cycle after
        ``hresetn`` rises is taken
 
+With ``test_mode`` high, ``rst_smp_n`` resets the clk_smp domain directly
+instead of through its synchronizer, so samples are taken from the cycle that
+ends with the first rising edge of clk_smp after ``rst_smp_n`` rises.
+
 An AHB-Lite access whose address phase starts two or more hclk cycles after
 ``rst_smp_n`` rises is performed. One that starts earlier ends either with
 ERROR and no effect, or with OKAY and its full effect.

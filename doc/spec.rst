@@ -488,6 +488,55 @@ during shift, so the macros see arbitrary accesses. Their contents are not used
 after a shift, and no gate is added between the launch registers and the
 macro pins.
 
+Verification
+------------
+
+The top-level testbench drives and observes the block only at its ports, and
+compares every beat, ``trig_out`` pulse and register read with the reference
+model. Four mutants of the default draw survive the mutant check because no
+port can see them, and they stay listed as survivors.
+
+Two of them hold a clock-gate enable of the ring controller at 1. With
+``launch_enable`` at 1, the falling-edge bank reloads the SRAM address and data
+in cycles where ``A_MEN`` is low, and the macro ignores its inputs then. With
+``read_done`` at 1, the read data register reloads in every cycle, but the
+readout samples it only at the edge after a read of its group has loaded it,
+when both versions hold the same word.
+
+The other two remove the reset of ``read_valid`` in a ring controller and of
+``valid_s2`` in a lane. Each of these flops is clocked through the reset and
+loads a cleared register at its first edge. In functional mode ``rst_n`` spans
+at least two edges after any pulse of ``rst_smp_n``, so only a pulse with no
+clock edge in it while ``test_mode`` is high, which is shorter than the minimum
+length, could show them.
+
+The draw with seed 7 leaves four more, which the ports cannot tell from the
+design within the limits of *Mariazell-TRG interface*.
+
+Without its reset, the second flop of the acknowledge synchronizer in
+``trg_ahb`` loads the cleared first flop at the first ``hclk`` edge inside
+``hresetn``. Every reset of the minimum length contains that edge, and the
+slave does not read the acknowledge while ``hresetn`` is low.
+
+With ``cfg_read`` held at 1, the lanes, the combiner and the sequencer load
+the read word of the current ``cfg_addr`` in every cycle instead of only after
+the strobe. The bridge captures ``cfg_rdata`` only in the settle step of an
+access, when both versions hold the same word, and no register changes on a
+read, while a write or an ERROR response never returns the captured word.
+
+A mutant that raises the request in the data and hold states while the
+previous acknowledge is still high makes the ``clk_smp`` half start the next
+access early. The request has still been low for at least two ``hclk`` cycles,
+which the ``clk_smp`` half always samples at the stated clocks, so the only
+change at the ports is an earlier OKAY, for which the interface gives only an
+upper bound.
+
+Without its reset, ``span_fill`` in a lane can make the span ready in the first
+samples after ``rst_smp_n``. Every accepted ARM reloads it and holds the
+rising, falling and dV/dt conditions at 0 for the first sample after the
+arming, which also clears their persistence counters, and no trigger or record
+entry comes from an earlier sample.
+
 Floorplan
 ---------
 

@@ -1,0 +1,500 @@
+Mariazell-TRG integration notes
+===============================
+
+Mariazell-TRG is a flat hard block on IHP SG13G2 (cell ``trg_top``) with about
+35,000 standard cells and eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs. It
+takes sixteen ADC channels on its west edge at 120 MHz, drives the record
+stream and the trigger output on its east edge, and is configured through an
+AHB-Lite slave on its north edge. Its behaviour at the ports is specified in
+*Mariazell-TRG interface* and its implementation in *Mariazell-TRG
+implementation specification*.
+
+The block comes at two levels. ``trg`` is the base, signed off on the database
+of run 05, which was built from commit 533d63b. ``trg_eco`` is the kit-update
+ECO taken on that routed database. It bans the delay cells and
+``sg13g2_buf_1``, raises the wire capacitance of Metal1 to Metal5 by 12%, and
+keeps the outline, the pins, their order and the macro placement of the base.
+The chip is built with ``trg_eco`` once it signs off. Every figure below
+names its run. A base figure that the ECO changes and that ECO run 06 has not
+yet given is marked "base, ECO pending", and the ECO's figure replaces it.
+
+Outline and pins
+----------------
+
+The outline is 2054.40 x 1300.32 um (LEF class BLOCK, origin at the lower-left
+corner). The 402 signal pins lie on the west, east and north edges and none on
+the south edge. West and east pins are 0.80 x 0.24 um shapes on Metal3, and
+north pins are 0.24 x 0.80 um shapes on Metal2, except the clocks and resets on
+Metal4. The positions are pin centres in um from the lower-left corner, read
+from the LEF of run 05. The ECO keeps them.
+
+.. list-table:: Pins, in order along each edge
+   :header-rows: 1
+   :widths: 8 44 8 10 10 20
+
+   * - edge
+     - ports, in order
+     - dir
+     - layer
+     - pitch
+     - position
+   * - west
+     - channels 0 to 7, each as ``smp_data[12k]`` to ``smp_data[12k+11]``
+       then ``smp_ovr[k]``
+     - in
+     - Metal3
+     - 3.78 um
+     - y 1045.38 to 656.04
+   * - west
+     - ``smp_valid``, ``ext_trig``
+     - in
+     - Metal3
+     - 3.78 um
+     - y 652.26, 648.48
+   * - west
+     - channels 8 to 15, as above
+     - in
+     - Metal3
+     - 3.78 um
+     - y 644.70 to 255.36
+   * - east
+     - ``rd_valid``, ``rd_ready``, ``rd_last``
+     - out, in, out
+     - Metal3
+     - 3.36 um
+     - y 762.72 to 756.00
+   * - east
+     - ``rd_data[63]`` to ``rd_data[0]``, then ``trig_out``
+     - out
+     - Metal3
+     - 3.36 um
+     - y 752.64 to 537.60
+   * - north
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``, ``test_mode``
+     - in
+     - Metal2
+     - 0.96 um
+     - x 955.20 to 971.52
+   * - north
+     - ``hsel``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``,
+       ``haddr[11:0]``, ``hwdata[31:0]``, most significant bit first
+     - in
+     - Metal2
+     - 0.96 um
+     - x 972.48 to 1021.44
+   * - north
+     - ``rst_smp_n``, ``clk_smp``, ``hclk``, ``hresetn``
+     - in
+     - Metal4
+     - 1.92 um
+     - x 1024.32 to 1030.08
+   * - north
+     - ``hreadyout``, ``hresp``, ``hrdata[0]`` to ``hrdata[31]``
+     - out
+     - Metal2
+     - 0.96 um
+     - x 1032.00 to 1063.68
+   * - north
+     - ``scan_out[15]`` to ``scan_out[0]``
+     - out
+     - Metal2
+     - 0.96 um
+     - x 1064.64 to 1079.04
+
+The west pins follow the lanes from north to south, and the east pins are
+centred on the band of logic between the macro rows. The north pins span
+124 um over the gap between the macro pairs, which is the only way into the
+block from the north below Metal5.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``clk_smp``
+     - 8.333 ns
+     - 40 ns
+     - every flop but the AHB-Lite slave, and the eight SRAM clock pins.
+       Timed with a ``sg13g2_buf_8`` driving the pin.
+   * - ``hclk``
+     - 20 ns
+     - 40 ns
+     - the AHB-Lite slave only, asynchronous to ``clk_smp``. Timed with a
+       ``sg13g2_buf_8`` driving the pin.
+
+The two clocks are asynchronous in both modes. The only crossing is the
+bridge inside the block, bounded by ``set_max_delay 8.333`` with no hold check
+in both directions. The block neither generates nor returns a clock.
+
+The top must balance ``clk_smp`` at the block with the ADC capture and readout
+blocks. The specification caps the insertion delay from the pin to every flop
+and SRAM clock pin at 2.7 ns, with 0.6 ns of skew (*Mariazell-TRG
+implementation specification*, section Clock tree). The latest sink and the
+skew are measured by the project's clock check on sign-off's extraction. The
+mean arrival at the port registers comes from sign-off, and it is the time
+that the port budgets count from.
+
+.. list-table:: ``clk_smp`` from the pin, func and shift alike
+   :header-rows: 1
+   :widths: 18 16 12 18 36
+
+   * - corner
+     - latest sink (limit 2.7 ns)
+     - skew (limit 0.6 ns)
+     - mean at port registers
+     - run
+   * - slow, 1.08 V, 125 C
+     - 2.242 ns
+     - 0.514 ns
+     - 1.874 ns
+     - 05, base, ECO pending
+   * - typical, 1.20 V, 25 C
+     - not measured
+     - not measured
+     - 1.179 ns
+     - 05, base, ECO pending
+   * - fast, 1.32 V, -40 C
+     - 0.929 ns
+     - 0.198 ns
+     - 0.792 ns
+     - 05, base, ECO pending
+
+The latest sink is a history register of lane 11 and the earliest the SRAM
+clock pin of ring 7 (run 05). The port registers are within 0.234 ns of the
+mean at the slow corner (317 registers, run 05, base, ECO pending). The
+starting point of the ECO, the base database extracted with the raised
+capacitance, gave 2.327 ns and 0.553 ns of skew at the slow corner and 0.959
+and 0.211 ns at the fast corner (ECO run 06, before any change).
+
+``hclk`` reaches the slave's registers 0.594 ns after the pin on average at the
+slow corner, 0.375 ns at typical and 0.256 ns at fast, with the port
+registers within 0.043 ns of the mean (run 05, base, ECO pending). No
+insertion limit applies to it.
+
+The Liberty views carry the clock tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the clock pins, written without the pin's
+driving cell. Their slow ``clk_smp`` maximum is 2.100 ns against 2.242 ns from
+the clock check (run 05, base, ECO pending), so the cap is judged on the
+clock check's figure.
+
+Port budgets
+------------
+
+Every delay counts from the mean clock arrival at the block's registers and
+not from the clock pin. The SDC names the register nearest the mean as the
+reference pin of each delay. The internal time is the period less the external
+delay and the setup uncertainty (0.25 ns on ``clk_smp``, 0.6 ns on ``hclk``).
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 36 10 12 12 30
+
+   * - ports
+     - clock
+     - external
+     - internal
+     - register in the block
+   * - ``smp_data``, ``smp_ovr``, ``smp_valid``, ``ext_trig`` (in)
+     - ``clk_smp``
+     - 3.3 ns
+     - 4.78 ns
+     - S0 registers beside the west pins
+   * - ``rd_ready`` (in)
+     - ``clk_smp``
+     - 3.8 ns
+     - 4.28 ns
+     - skid buffer pointers and stream register
+   * - ``rd_valid``, ``rd_last``, ``rd_data`` (out)
+     - ``clk_smp``
+     - 3.8 ns
+     - 4.28 ns
+     - stream register beside the east pins
+   * - ``trig_out`` (out)
+     - ``clk_smp``
+     - 4.6 ns
+     - 3.48 ns
+     - its own register beside its pin
+   * - ``hresetn`` and the other AHB-Lite inputs and outputs
+     - ``hclk``
+     - 9.0 ns
+     - 10.4 ns
+     - AHB-Lite slave in the north gap
+   * - ``scan_in[15:1]``, ``scan_out[15:1]``, ``scan_en``, ``test_mode``
+     - ``clk_smp``
+     - 2.083 ns
+     -
+     - chain ends (25% of the period)
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``hclk``
+     - 5.0 ns
+     -
+     - chain ends (25% of the period)
+
+Every minimum delay is 0, so an input must not change before the mean clock
+arrival and an output may change right after it. In ``shift`` every port has
+10 ns (25% of 40 ns) each way, with the AHB-Lite ports and chain 0 on ``hclk``
+and the others on ``clk_smp``. ``rst_smp_n`` is asynchronous and is bounded by
+``set_max_delay 8.333`` from the pin to every clear pin, with no hold check.
+``hresetn`` must be released synchronously to ``hclk``, since it drives the
+slave's clears directly and is timed by recovery and removal within the
+AHB-Lite budget.
+
+The budgets assume a ``sg13g2_buf_4`` driving every input other than the
+clocks and 20 fF on every output. A weaker driver or a larger load must be
+timed again at the chip level with the Liberty views. Every budget is met at
+every corner in both modes (run 05, sign-off slack and sdc). The thinnest
+margins are all at the fast corner: +0.004 ns of hold from ``scan_in[15]``,
++0.018 ns of removal from ``rst_smp_n`` in ``shift`` and +0.117 ns of removal
+from ``hresetn`` in ``func``. The worst output setup slack is +1.270 ns at
+``scan_out[1]`` (run 05, base, ECO pending).
+
+Resets
+------
+
+The two resets act alone and can be asserted and released in any order. Their
+minimum lengths, what each clears and keeps, and the first cycle after each
+release are given in *Mariazell-TRG interface*, section Resets. The reason for
+each length is derived in *Mariazell-TRG implementation specification*,
+section Clocks, resets and the crossing. Note that ``hresetn`` needs
+``clk_smp`` running for its whole minimum length, because the bridge clears
+its ``clk_smp`` half from a synchronized copy.
+
+Scan
+----
+
+The block has 16 full-scan chains, each within one clock and one edge. Shift
+needs ``scan_en`` and ``test_mode`` high and both clocks at 25 MHz. Every
+clock gate then opens and ``rst_smp_n`` drives the ``clk_smp`` clears directly,
+so both resets must be held high for the whole shift. Chain 1 holds the
+registers that the block clocks through inverters, so it shifts on the falling
+edge of ``clk_smp``. The SRAMs see arbitrary accesses during shift and their
+contents are lost. A load of the longest chain takes 550 cycles, 22 us at
+25 MHz.
+
+The table gives the chains of run 05. The first flop is the one next to
+``scan_in``, and the names are those of the routed netlist. The ECO flow takes
+over the base's chain list. The project's shift simulation passed every chain
+on the run 05 netlist, with no wrong bit in 1,786 shifts.
+
+.. list-table:: Scan chains (run 05)
+   :header-rows: 1
+   :widths: 6 14 7 37 36
+
+   * - chain
+     - clock, edge
+     - flops
+     - first flop
+     - last flop
+   * - 0
+     - ``hclk``, rise
+     - 51
+     - ``u_ahb.hold_wdata[8]$_DFF_P_``
+     - ``u_ahb.hrdata[28]$_DFF_PN0_``
+   * - 1
+     - ``clk_smp``, fall
+     - 348
+     - ``g_ring[2].u_ring.sram_din[27]$_DFF_P_``
+     - ``g_ring[4].u_ring.sram_din[4]$_DFF_P_``
+   * - 2
+     - ``clk_smp``, rise
+     - 549
+     - ``g_lane[0].u_lane.sample_s2[4]$_DFF_P_``
+     - ``g_ring[0].u_ring.write_data[2]$_DFF_P_``
+   * - 3
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[0].u_ring.write_data[15]$_DFF_P_``
+     - ``g_lane[0].u_lane.entry[15]$_DFF_P_``
+   * - 4
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[0].u_ring.write_data[21]$_DFF_P_``
+     - ``g_ring[0].u_ring.write_data[19]$_DFF_P_``
+   * - 5
+     - ``clk_smp``, rise
+     - 550
+     - ``g_lane[4].u_lane.sample_s3[1]$_DFF_P_``
+     - ``g_ring[0].u_ring.write_data[29]$_DFF_P_``
+   * - 6
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[2].u_ring.write_data[15]$_DFF_P_``
+     - ``g_ring[2].u_ring.write_data[8]$_DFF_P_``
+   * - 7
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[2].u_ring.read_address[2]$_DFF_PN0_``
+     - ``g_ring[2].u_ring.write_data[17]$_DFF_P_``
+   * - 8
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[2].u_ring.read_address[8]$_DFF_PN0_``
+     - ``g_ring[2].u_ring.write_data[28]$_DFF_P_``
+   * - 9
+     - ``clk_smp``, rise
+     - 550
+     - ``g_lane[8].u_lane.history[20]$_DFF_P_``
+     - ``g_lane[8].u_lane.sample_s1[5]$_DFF_P_``
+   * - 10
+     - ``clk_smp``, rise
+     - 550
+     - ``u_reset_sync.meta$_DFF_PN0_``
+     - ``u_ahb.hold_rdata[9]$_DFF_P_``
+   * - 11
+     - ``clk_smp``, rise
+     - 550
+     - ``u_ahb.hold_rdata[12]$_DFF_P_``
+     - ``u_ahb.u_request_sync.q$_DFF_P_``
+   * - 12
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[4].u_ring.read_data[0]$_DFF_P_``
+     - ``g_ring[4].u_ring.read_data[2]$_DFF_P_``
+   * - 13
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[4].u_ring.read_data[9]$_DFF_P_``
+     - ``g_ring[4].u_ring.post_remaining[1]$_DFFE_PN0P_``
+   * - 14
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[0].u_ring.read_data[25]$_DFF_P_``
+     - ``g_ring[0].u_ring.read_data[27]$_DFF_P_``
+   * - 15
+     - ``clk_smp``, rise
+     - 550
+     - ``g_ring[6].u_ring.read_data[2]$_DFF_P_``
+     - ``g_ring[6].u_ring.read_data[3]$_DFF_P_``
+
+Supplies and keep-outs
+----------------------
+
+The supply pins ``VDD`` and ``VSS`` are vertical straps on TopMetal1 over the
+whole height of the block, from y 4.90 to 1295.42 um. Below them the block has
+its own Metal1 rails, Metal5 straps over the macros and a Metal5 and TopMetal1
+ring.
+
+.. list-table:: Supply pins on TopMetal1 (LEF of run 05)
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - net
+     - straps
+     - positions (left edge)
+   * - ``VDD``
+     - 26 of 3.0 um, 75.6 um pitch
+     - x 67.66 to 1957.66, with the ring sides at x 3.76 and 2045.64
+       (5.0 um wide) and two short stubs at x 2033.26
+   * - ``VSS``
+     - 27 of 3.0 um, 75.6 um pitch
+     - x 29.86 to 1995.46, with the ring sides at x 10.76 and 2038.64
+       (5.0 um wide, y 11.90 to 1288.42)
+
+``VDD`` and ``VSS`` straps alternate every 37.8 um. TopMetal2 belongs to the
+chip, and the block draws no shape on it (run 05, floorplan check). The chip
+grid must reach the block from TopMetal2 with TopVia2 onto every TopMetal1
+strap, along its length. The block's static IR drop was computed with every
+TopMetal1 pin shape held at the ideal supply and came to 0.068% on ``VSS`` and
+0.066% on ``VDD`` (0.82 and 0.80 mV, run 05, base, ECO pending). A strap fed
+only at its two ends would add about 2.1 mV at its middle (estimate,
+*Mariazell-TRG implementation specification*, section Power grid). The
+chip's drop to the straps adds to the block's own, so the block's figure comes
+out of whatever share of the rail budget the chip gives it. The kit's spacing
+rule for wide TopMetal2 lines (TM2.bR) applies to the chip's own straps over
+the block. The block draws 72.5 mW on the workload at the typical corner,
+about 60 mA at 1.2 V (run 05, base, ECO pending, an estimate as noted
+below).
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline except a strip
+4.9 um high along the south edge, where the block has no shape. No chip wire
+may cross the block below TopMetal2, because the block's parasitics were
+extracted without any. TopMetal2 is left free.
+
+Hand-off files
+--------------
+
+``make views`` writes the views of both levels into ``build/views/trg/`` and
+``build/views/trg_eco/``, from each level's final database
+(``build/flow/results/ihp-sg13g2/trg/base/6_final.odb`` for ``trg``,
+``.../trg/eco/6_final.odb`` for ``trg_eco``). ``make update-views-trg`` and
+``make update-views-trg_eco`` copy the LEF and the three Liberty files into
+``views/trg/`` and ``views/trg_eco/`` for commit. The GDS, netlist and SPEF
+stay in ``build/``, and the SDC of each mode is the committed constraint file
+of that mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - file
+     - committed
+     - content
+   * - ``trg_top.lef``
+     - yes
+     - abstract, pins and obstructions as above
+   * - ``trg_top_slow.lib``, ``trg_top_typ.lib``, ``trg_top_fast.lib``
+     - yes
+     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, in ``func`` with ``scan_en`` and ``test_mode`` low
+   * - ``trg_top.gds``
+     - no
+     - whole layout with the kit's SRAM layouts merged, no metal fill
+   * - ``trg_top.v``
+     - no
+     - routed netlist with scan, the SRAMs as the kit's module
+   * - ``trg_top_slow.spef``, ``trg_top_typ.spef``, ``trg_top_fast.spef``
+     - no
+     - one extraction scaled by 1.12, 1 and 0.88 as sign-off reads the corners
+   * - ``trg_top_func.sdc``, ``trg_top_shift.sdc``
+     - as ``constraints/``
+     - the two modes as the block was signed off
+
+``trg`` is extracted with the kit's rules and ``trg_eco`` with a copy whose
+Metal1 to Metal5 capacitance is raised by 12% (``build/eco/kit/rcx/``). The
+ECO also reports its count of changed instances against the frozen netlist in
+``build/eco/changes.rpt``.
+
+The Liberty views cover ``func`` only, so shift is timed with the netlist,
+SPEF and shift SDC. Both SDC files source the sign-off command's
+``/opt/signoff/sdc.tcl`` to find the register at the mean arrival, and they
+propagate the clocks only when the Tcl variable ``clock_tree_built`` is 1.
+The SDC written by the flow (``6_final.sdc`` beside each database) has the
+reference pins spelled out. The fast models use the SRAM's fast Liberty at
+1.32 V and -55 C, the only fast corner that the kit has for it.
+
+What the block does not check
+-----------------------------
+
+Sign-off of run 05 passed every check that it ran. It left out the following,
+and the chip must cover them at its level:
+
+- The SRAMs are black boxes in DRC and LVS. Only their edges and their layout
+  against the kit's GDS and LEF were compared.
+- Density rules were not checked, and the layout carries no metal fill.
+- IR drop was analysed statically, with ideal supplies at the TopMetal1
+  straps. Dynamic drop and electromigration were not analysed.
+- The corner parasitics are the nominal extraction scaled by 1.12 and 0.88,
+  not extractions with corner rules.
+- Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` at 0,
+  and ``scan_out`` was not compared. The chains are covered by the project's
+  shift simulation.
+- The crossing search did not cover ``shift``, and ``rst_smp_n`` in ``shift``
+  is listed with a reason but not verified.
+- The committed views have not been compared with a rebuild by sign-off,
+  because run 05's sign-off listed no views.
+- The ``clk_smp`` insertion delay was not measured at the typical corner.
+
+The SRAMs are modelled by the kit's Liberty at its three corners, for timing
+and power, and by the kit's behavioural Verilog for simulation, whose timing
+checks are fixed 1 ns windows. The power of 72.5 mW is an estimate. Its
+activity comes from a zero-delay run of the workload, so glitch power is left
+out, and the SRAM share of 8.6 mW rests on the typical Liberty of the macro.
+The strap drop of 2.1 mV is an estimate from the specification. The other
+results on this page were measured on the routed database of the run they
+name.

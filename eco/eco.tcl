@@ -1,0 +1,265 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+foreach name {ECO_START ECO_RULES ECO_DONT_USE ECO_SDC ECO_PARASITICS RESULTS_DIR} {
+  if {![env_var_exists_and_non_empty $name]} {
+    utl::error FLW 901 "$name is not set"
+  }
+}
+foreach file [list $::env(ECO_START) $::env(ECO_RULES) $::env(ECO_DONT_USE) $::env(ECO_SDC)] {
+  if {![file readable $file]} {
+    utl::error FLW 902 "cannot read $file"
+  }
+}
+set_thread_count $::env(NUM_CORES)
+
+# signed-off base
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
+
+# updated kit: banned cells
+set channel [open $::env(ECO_DONT_USE)]
+set banned [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+close $channel
+if {[llength $banned] == 0} {
+  utl::error FLW 903 "$::env(ECO_DONT_USE) names no cell"
+}
+set ::dont_use [concat $banned $::env(DONT_USE_CELLS)]
+set_dont_use $::dont_use
+
+# Each banned instance takes the weakest allowed buffer in its place. Hold repair below then answers any path
+# that loses delay by it.
+set replaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $banned} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_2
+    incr replaced
+  }
+}
+puts "eco banned instances: $replaced replaced ([join $banned {, }] banned)"
+
+# updated kit: extraction
+# scripts/extract.tcl has extracted the base with the scaled rules and given each corner sign-off's spread.
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+proc worst_slack {min_max corner} {
+  set paths [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1 -sort_by_slack]
+  return [get_property [lindex $paths 0] slack]
+}
+
+# start state
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+global_route -start_incremental
+
+# slew and capacitance
+# Each miss is answered at its net alone. The driver is resized first, to the next drive of its own kind that
+# clears the limit, and only if none does is a buffer put in. repair_design is not used, because it ignores the
+# extracted parasitics here (EST-0027) and counts antenna diodes as fanout.
+proc electrical_misses {corner args} {
+  set listing $::env(ECO_PARASITICS)/electrical_$corner.rpt
+  report_check_types -max_slew -max_capacitance -corner $corner -violators -digits 4 {*}$args > $listing
+  set misses {}
+  set channel [open $listing]
+  foreach row [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $row -> pin limit value slack]} {
+      lappend misses [list $pin $limit $value $corner]
+    }
+  }
+  close $channel
+  return $misses
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc larger_sizes {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${family}_(\\d+)\$" $name -> size] && $size > $drive && $name ni $::dont_use} {
+      dict set sizes $size $name
+    }
+  }
+  return [lmap size [lsort -integer [dict keys $sizes]] {dict get $sizes $size}]
+}
+
+proc net_clear {sta_net} {
+  foreach corner {slow fast} {
+    if {[llength [electrical_misses $corner -net $sta_net]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set block [ord::get_db_block]
+set fixed [dict create]
+foreach corner {slow fast} {
+  foreach miss [electrical_misses $corner] {
+    lassign $miss pin limit value
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    set sta_net [get_nets -of_objects [get_pins $pin]]
+    if {[dict exists $fixed [$net getName]]} continue
+    puts "eco electrical miss: $pin $value against $limit at $corner, net [$net getName]"
+    set driver [net_driver $net]
+    set original [[$driver getMaster] getName]
+    set action {}
+    foreach size [larger_sizes $original] {
+      replace_cell [get_cells [$driver getName]] $size
+      if {[net_clear $sta_net]} {
+        set action "[$driver getName] resized from $original to $size"
+        break
+      }
+    }
+    if {$action eq ""} {
+      replace_cell [get_cells [$driver getName]] $original
+      # a buffer at the driver takes every load of the net onto a net of its own
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_buffer_[dict size $fixed]]
+      set branch [odb::dbNet_create $block eco_buffer_[dict size $fixed]_net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $branch
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      set action "[$buffer getName] (sg13g2_buf_4) put in after [$driver getName]"
+    }
+    puts "eco electrical fix: $action"
+    dict set fixed [$net getName] $action
+  }
+}
+
+# setup and hold, only where they miss
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+puts [format "eco slack before repair: setup %+.4f ns (slow), hold %+.4f ns (fast)" \
+  [worst_slack max slow] [worst_slack min fast]]
+if {[worst_slack max slow] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
+if {[worst_slack min fast] < $hold_margin || [worst_slack min slow] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+puts [format "eco slack after repair: setup %+.4f ns (slow), hold %+.4f ns (fast)" \
+  [worst_slack max slow] [worst_slack min fast]]
+
+# legalization
+# Every cell that the ECO left as it was is locked, so that only new and resized cells move.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to reroute: every net on a new, resized or moved cell
+set reroute [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $start $name] 1] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco changes: [llength $changed] new or resized cells, [dict size $reroute] nets to reroute"
+global_route -end_incremental
+
+# routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+
+# The router also rips up wires that the ECO did not touch, the clock trunk among them, and can leave such a
+# net open. Extraction shows an open as a driver whose loads are only partly reached. Each such net is routed
+# again from scratch, at most three times.
+proc open_nets {} {
+  extract_parasitics -ext_model_file $::env(ECO_RULES)
+  write_spef $::env(ECO_PARASITICS)/routed.spef
+  read_spef -corner slow $::env(ECO_PARASITICS)/routed.spef
+  set listing $::env(ECO_PARASITICS)/annotation.rpt
+  report_parasitic_annotation -report_unannotated > $listing
+  set channel [open $listing]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  set partial [string range $text [string first "partially unannotated" $text] end]
+  foreach row [lrange [split $partial "\n"] 1 end] {
+    if {[regexp {^ (\S+)$} $row -> driver]} {
+      lappend nets [[sta::sta_to_db_pin [get_pins $driver]] getNet]
+    }
+  }
+  return $nets
+}
+
+define_process_corner -ext_model_index 0 X
+set open_rounds 0
+while {[llength [set opens [open_nets]]] > 0} {
+  if {[incr open_rounds] > 3} {
+    utl::error FLW 904 "[llength $opens] nets still open after three rounds: [lmap net $opens {$net getName}]"
+  }
+  puts "eco open nets, round $open_rounds: [lmap net $opens {$net getName}]"
+  global_route -start_incremental
+  foreach net $opens {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
