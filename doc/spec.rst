@@ -547,7 +547,14 @@ The first estimate is about 7,500 flops (66 um\ :sup:`2` each as scan flops)
 and 24,000 other cells, which gives about 0.74 mm\ :sup:`2` of standard cells.
 With the eight macros (8 x 416.64 x 191.34 um = 0.638 mm\ :sup:`2`), 52%
 utilization gives a core of (0.74 + 0.638) / 0.52 = 2.65 mm\ :sup:`2`. At an
-aspect of 1.6, east-west to north-south, that is 2.06 x 1.29 mm. Utilization
+aspect of 1.6, east-west to north-south, that is 2.06 x 1.29 mm. *Mariazell-TRG
+block implementation specification*, section Clocks, modes and floorplan,
+places the wide side north-south, which is read here as the
+north and south edges being the long ones, so the block is wider east-west
+than it is tall. That reading is the one that fits the data flow, which runs
+from the sample pins on the west edge to the readout on the east edge, and the
+two macro rows of four, which fit only along a long east-west side (see
+Macros below). Utilization
 counts standard cells, scan flops at their scan area, and macros against the
 core area at the floorplan. The floorplan script takes the areas from the
 synthesized netlist, so the first synthesis replaces this estimate, and the

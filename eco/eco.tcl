@@ -210,8 +210,19 @@ dict for {name net} $reroute {
 puts "eco changes: [llength $changed] new or resized cells, [dict size $reroute] nets to reroute"
 global_route -end_incremental
 
-# routing
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+# routing, with the base flow's arguments
+# A router started on the routed base reads the clock trunk's wide, widely spaced wires as breaking their own
+# non-default spacing, rips them up and can leave the trunk open. The trunk nets lose their rule while the
+# router runs, so that they are held to the LEF's spacing, as sign-off holds them, and keep their wires.
+set rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rule_nets [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco rule nets held: [lmap entry $rule_nets {[lindex $entry 0] getName}]"
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
@@ -219,47 +230,8 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
   detailed_route {*}$route_args
   incr antenna_rounds
 }
-
-# The router also rips up wires that the ECO did not touch, the clock trunk among them, and can leave such a
-# net open. Extraction shows an open as a driver whose loads are only partly reached. Each such net is routed
-# again from scratch, at most three times.
-proc open_nets {} {
-  extract_parasitics -ext_model_file $::env(ECO_RULES)
-  write_spef $::env(ECO_PARASITICS)/routed.spef
-  read_spef -corner slow $::env(ECO_PARASITICS)/routed.spef
-  set listing $::env(ECO_PARASITICS)/annotation.rpt
-  report_parasitic_annotation -report_unannotated > $listing
-  set channel [open $listing]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  set partial [string range $text [string first "partially unannotated" $text] end]
-  foreach row [lrange [split $partial "\n"] 1 end] {
-    if {[regexp {^ (\S+)$} $row -> driver]} {
-      lappend nets [[sta::sta_to_db_pin [get_pins $driver]] getNet]
-    }
-  }
-  return $nets
-}
-
-define_process_corner -ext_model_index 0 X
-set open_rounds 0
-while {[llength [set opens [open_nets]]] > 0} {
-  if {[incr open_rounds] > 3} {
-    utl::error FLW 904 "[llength $opens] nets still open after three rounds: [lmap net $opens {$net getName}]"
-  }
-  puts "eco open nets, round $open_rounds: [lmap net $opens {$net getName}]"
-  global_route -start_incremental
-  foreach net $opens {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
+foreach entry $rule_nets {
+  [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/5_eco_route.odb

@@ -29,6 +29,40 @@ status. The bad inputs were made by short scripts that are not kept.
    * - scripts/count_banned.tcl
      - one ``sg13g2_buf_1`` added
      - banned cells FAIL
+   * - scripts/count_banned.tcl
+     - no banned list (``BANNED_FILE`` unset)
+     - banned cells FAIL, cannot read BANNED_FILE
+   * - scripts/count_banned.tcl
+     - a banned list that names ``sg13g2_buf_2``, on the ECO database
+     - banned cells FAIL, 5093 sg13g2_buf_2
+   * - eco/kit_update.py
+     - a Liberty whose delay cells were renamed and given the buffer
+       footprint
+     - kit update FAIL, no buffer family with a drive-1 member beside delay
+       cells
+   * - eco/kit_update.py
+     - extraction rules without the coupling and ground sections of Metal4
+     - kit update FAIL, no capacitance entry for Metal4
+   * - eco/kit_update.py
+     - a rules file that does not exist
+     - kit update FAIL, no such file
+   * - eco/count_changes.tcl
+     - a missing ECO database; a text file and a truncated database in its
+       place; a database whose top is another cell; a frozen database with
+       macros only
+     - eco changes FAIL, each with its cause
+   * - eco/count_changes.tcl
+     - a copy with 3,600 cells moved and one removed
+     - eco changes FAIL, changed 0.00%, with moved 10.23%
+   * - eco/count_changes.tcl
+     - a copy with one SRAM moved by 0.48 um
+     - eco macros FAIL
+   * - eco/eco_report.tcl
+     - a parasitics folder that does not exist
+     - eco report FAIL, cannot read the slow corner's SPEF
+   * - scripts/extract.tcl
+     - the placed, unrouted database of global placement
+     - extraction FAIL, extraction wrote no SPEF
    * - scripts/clock_latency.tcl
      - one SRAM clock pin disconnected
      - 7 of 8 SRAM clock pins

@@ -19,3 +19,23 @@ trg,setup_slack_ns,0.460145
 trg,synth_cells,28304
 trg,timed_endpoints,41051
 trg,wire_length_um,2.2984e+06
+trg_eco,bench_activity_end_ns,50334
+trg_eco,bench_activity_start_ns,26208
+trg_eco,bench_cycles,2895
+trg_eco,bench_drain_cycles,2048
+trg_eco,bench_first_beat_cycles,16
+trg_eco,bench_samples_per_cycle,16
+trg_eco,bench_trigger_latency_cycles,8
+trg_eco,cell_area_um2,787377
+trg_eco,core_area_um2,2.54888e+06
+trg_eco,die_area_um2,2.67138e+06
+trg_eco,excepted_endpoints,194
+trg_eco,exceptions,12
+trg_eco,hold_slack_ns,0.00321
+trg_eco,max_delays_ns,8.333
+trg_eco,period_ns,8.333
+trg_eco,power_mw,73.3636
+trg_eco,setup_slack_ns,0.31993
+trg_eco,synth_cells,28304
+trg_eco,timed_endpoints,41051
+trg_eco,wire_length_um,2.2984e+06

@@ -19,6 +19,9 @@ extract_parasitics -ext_model_file $::env(RULES)
 file mkdir $::env(OUT_DIR)
 set raw $::env(OUT_DIR)/nominal.spef
 write_spef $raw
+if {![file readable $raw]} {
+  fail "extraction wrote no $raw"
+}
 
 # corner spread of the nominal rules, as sign-off applies it: capacitance x1.12 at max RC and x0.88 at min RC
 set channel [open $raw]
