@@ -14,9 +14,8 @@ of run 05, which was built from commit 533d63b. ``trg_eco`` is the kit-update
 ECO taken on that routed database. It bans the delay cells and
 ``sg13g2_buf_1``, raises the wire capacitance of Metal1 to Metal5 by 12%, and
 keeps the outline, the pins, their order and the macro placement of the base.
-The chip is built with ``trg_eco`` once it signs off. Every figure below
-names its run. A base figure that the ECO changes and that ECO run 06 has not
-yet given is marked "base, ECO pending", and the ECO's figure replaces it.
+The chip is built with ``trg_eco``, which signed off in run 06. Every figure
+below names its run.
 
 Outline and pins
 ----------------
@@ -150,38 +149,40 @@ that the port budgets count from.
      - mean at port registers
      - run
    * - slow, 1.08 V, 125 C
-     - 2.242 ns
-     - 0.514 ns
-     - 1.874 ns
-     - 05, base, ECO pending
+     - 2.322 ns
+     - 0.553 ns
+     - 1.925 ns
+     - 06, ECO
    * - typical, 1.20 V, 25 C
      - not measured
      - not measured
-     - 1.179 ns
-     - 05, base, ECO pending
+     - 1.209 ns
+     - 06, ECO
    * - fast, 1.32 V, -40 C
-     - 0.929 ns
-     - 0.198 ns
-     - 0.792 ns
-     - 05, base, ECO pending
+     - 0.957 ns
+     - 0.211 ns
+     - 0.809 ns
+     - 06, ECO
 
 The latest sink is a history register of lane 11 and the earliest the SRAM
-clock pin of ring 7 (run 05). The port registers are within 0.234 ns of the
-mean at the slow corner (317 registers, run 05, base, ECO pending). The
+clock pin of ring 7 (run 06). The port registers are within 0.258 ns of the
+mean at the slow corner (317 registers, run 06). The base gave 2.242 ns and
+0.514 ns of skew at the slow corner and 0.929 and 0.198 ns at the fast corner
+(run 05). The
 starting point of the ECO, the base database extracted with the raised
 capacitance, gave 2.327 ns and 0.553 ns of skew at the slow corner and 0.959
 and 0.211 ns at the fast corner (ECO run 06, before any change).
 
 ``hclk`` reaches the slave's registers 0.594 ns after the pin on average at the
 slow corner, 0.375 ns at typical and 0.256 ns at fast, with the port
-registers within 0.043 ns of the mean (run 05, base, ECO pending). No
+registers within 0.044 ns of the mean (run 06). No
 insertion limit applies to it.
 
 The Liberty views carry the clock tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins, written without the pin's
-driving cell. Their slow ``clk_smp`` maximum is 2.100 ns against 2.242 ns from
-the clock check (run 05, base, ECO pending), so the cap is judged on the
-clock check's figure.
+driving cell. The ECO's slow ``clk_smp`` maximum is 2.175 ns against 2.322 ns
+from the clock check (run 06; 2.100 against 2.242 ns at the base, run 05),
+so the cap is judged on the clock check's figure.
 
 Port budgets
 ------------
@@ -248,11 +249,11 @@ AHB-Lite budget.
 The budgets assume a ``sg13g2_buf_4`` driving every input other than the
 clocks and 20 fF on every output. A weaker driver or a larger load must be
 timed again at the chip level with the Liberty views. Every budget is met at
-every corner in both modes (run 05, sign-off slack and sdc). The thinnest
-margins are all at the fast corner: +0.004 ns of hold from ``scan_in[15]``,
-+0.018 ns of removal from ``rst_smp_n`` in ``shift`` and +0.117 ns of removal
-from ``hresetn`` in ``func``. The worst output setup slack is +1.270 ns at
-``scan_out[1]`` (run 05, base, ECO pending).
+every corner in both modes (runs 05 and 06, sign-off slack and sdc). The thinnest
+margins are all at the fast corner: +0.003 ns of hold from ``scan_in[15]``,
++0.020 ns of removal from ``rst_smp_n`` in ``shift`` and +0.119 ns of removal
+from ``hresetn`` in ``func``. The worst output setup slack is +1.259 ns at
+``scan_out[1]`` (run 06).
 
 Resets
 ------
@@ -279,8 +280,9 @@ contents are lost. A load of the longest chain takes 550 cycles, 22 us at
 
 The table gives the chains of run 05. The first flop is the one next to
 ``scan_in``, and the names are those of the routed netlist. The ECO flow takes
-over the base's chain list. The project's shift simulation passed every chain
-on the run 05 netlist, with no wrong bit in 1,786 shifts.
+over the base's chain list, and the ECO changed no chain. The project's shift
+simulation passed every chain on the run 05 and run 06 netlists, with no wrong
+bit in 1,786 shifts.
 
 .. list-table:: Scan chains (run 05)
    :header-rows: 1
@@ -400,16 +402,15 @@ ring.
 chip, and the block draws no shape on it (run 05, floorplan check). The chip
 grid must reach the block from TopMetal2 with TopVia2 onto every TopMetal1
 strap, along its length. The block's static IR drop was computed with every
-TopMetal1 pin shape held at the ideal supply and came to 0.068% on ``VSS`` and
-0.066% on ``VDD`` (0.82 and 0.80 mV, run 05, base, ECO pending). A strap fed
+TopMetal1 pin shape held at the ideal supply and came to 0.070% on ``VSS`` and
+0.068% on ``VDD`` (0.83 and 0.81 mV, run 06). A strap fed
 only at its two ends would add about 2.1 mV at its middle (estimate,
 *Mariazell-TRG implementation specification*, section Power grid). The
 chip's drop to the straps adds to the block's own, so the block's figure comes
 out of whatever share of the rail budget the chip gives it. The kit's spacing
 rule for wide TopMetal2 lines (TM2.bR) applies to the chip's own straps over
-the block. The block draws 72.5 mW on the workload at the typical corner,
-about 60 mA at 1.2 V (run 05, base, ECO pending, an estimate as noted
-below).
+the block. The block draws 73.4 mW on the workload at the typical corner,
+about 61 mA at 1.2 V (run 06, an estimate as noted below).
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline except a strip
 4.9 um high along the south edge, where the block has no shape. No chip wire
@@ -471,7 +472,7 @@ reference pins spelled out. The fast models use the SRAM's fast Liberty at
 What the block does not check
 -----------------------------
 
-Sign-off of run 05 passed every check that it ran. It left out the following,
+Sign-off of runs 05 and 06 passed every check that it ran. It left out the following,
 and the chip must cover them at its level:
 
 - The SRAMs are black boxes in DRC and LVS. Only their edges and their layout
@@ -486,13 +487,18 @@ and the chip must cover them at its level:
   shift simulation.
 - The crossing search did not cover ``shift``, and ``rst_smp_n`` in ``shift``
   is listed with a reason but not verified.
-- The committed views have not been compared with a rebuild by sign-off,
-  because run 05's sign-off listed no views.
+- The committed views are compared with a rebuild by sign-off's rebuilt
+  check, within its 1% tolerance. Their timing was read for sense only
+  (``trig_out`` and ``rd_*`` clock-to-output, ``smp_*`` and ``h*`` setup, and
+  the fast view faster than the slow one), and only ``trig_out`` at the base
+  was compared with flat timing: the view is about 80 ps optimistic there at
+  the slow corner, because the model loses the wire resistance between the
+  output buffer and the port.
 - The ``clk_smp`` insertion delay was not measured at the typical corner.
 
 The SRAMs are modelled by the kit's Liberty at its three corners, for timing
 and power, and by the kit's behavioural Verilog for simulation, whose timing
-checks are fixed 1 ns windows. The power of 72.5 mW is an estimate. Its
+checks are fixed 1 ns windows. The power of 73.4 mW (run 06) is an estimate. Its
 activity comes from a zero-delay run of the workload, so glitch power is left
 out, and the SRAM share of 8.6 mW rests on the typical Liberty of the macro.
 The strap drop of 2.1 mV is an estimate from the specification. The other

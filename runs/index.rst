@@ -65,3 +65,12 @@ table.
      - 0
      - 787,375
      - r05_clock_balance.rst
+   * - 06
+     - ECO on run 05, GDS and full sign-off (updated kit)
+     - +0.320 (sign-off)
+     - 0
+     - +0.003 (sign-off)
+     - 0
+     - 0
+     - 787,377
+     - r06_kit_update_eco.rst
