@@ -74,3 +74,12 @@ table.
      - 0
      - 787,377
      - r06_kit_update_eco.rst
+   * - 07
+     - release 1.0, both levels from a clean checkout
+     - +0.460 / +0.320 (sign-off)
+     - 0
+     - +0.004 / +0.003 (sign-off)
+     - 0
+     - 0
+     - 787,375 / 787,377
+     - r07_release_1_0.rst

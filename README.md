@@ -15,7 +15,7 @@ review in `doc/design_review.rst`, and what chip integration receives in `doc/in
 ## Targets
 
 At the slow corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner. The base column comes from
-run 05 (database built from commit 533d63b, which commit 63facd2 rebuilds unchanged), the ECO column from run 06
+run 05 (database built from commit 533d63b, which release 1.0 rebuilds unchanged), the ECO column from run 06
 (`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24), both read by the full sign-off runs and the own
 checks on sign-off's extraction. The ECO level is extracted with the updated rules.
 
@@ -71,12 +71,13 @@ chains, a four-state reset simulation, and the floorplan check. `make signoff RE
 
 ## Status
 
-Both levels are signed off on the databases of runs 05 and 06: the full sign-off runs with `--record` gave SIGNOFF
-PASS for `trg` (30 passed) and `trg_eco` (31 passed, frozen included), and every own check passed on each database
-with sign-off's extraction. The ECO changed one instance: the driver of the one capacitance miss (317 fF against
-300 fF) was resized, and the outline, pins, pin order and macros are unchanged (sign-off's frozen check and
-`eco/count_changes.tcl`). Release 1.0 is being rebuilt from a clean checkout. Nothing stands in `signoff/pending`.
-The block is flat, so flat timing across a hierarchy has nothing to cover.
+Release 1.0 is commit ec5ea24 (tag `release-1.0`). From a fresh clone of it with an empty build folder,
+`make signoff RELEASE=1` rebuilt both levels in 54 minutes and gave SIGNOFF PASS with the release bars for `trg`
+(31 checks passed) and `trg_eco` (32 passed, frozen and record included), and every own check passed on both
+databases (`runs/r07_release_1_0.rst`). The rebuilt databases equal those of runs 05 and 06. The ECO changed one
+instance: the driver of the one capacitance miss (317 fF against 300 fF) was resized, and the outline, pins, pin
+order and macros are unchanged (sign-off's frozen check and `eco/count_changes.tcl`). Nothing stands in
+`signoff/pending`. The block is flat, so flat timing across a hierarchy has nothing to cover.
 
 Known weaknesses:
 
