@@ -65,6 +65,24 @@ table.
      - 0
      - 787,375
      - r05_clock_balance.rst
+   * - 06a
+     - ECO, first route: trunk centre net open
+     -
+     -
+     -
+     - 0
+     - 1 open, 1 Min_Area
+     - 787,377
+     - r06_kit_update_eco.rst
+   * - 06b
+     - ECO, open net rerouted after extraction: patches lost
+     -
+     -
+     -
+     - 0
+     - 9,738 Min_Area, 5 spacing, 2 NS_Metal
+     - 787,377
+     - r06_kit_update_eco.rst
    * - 06
      - ECO on run 05, GDS and full sign-off (updated kit)
      - +0.320 (sign-off)

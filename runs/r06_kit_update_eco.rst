@@ -168,7 +168,9 @@ change is 1 or 2 of 35,204 instances, under 0.01%.
 Not checked
 -----------
 
-The reroute step for open nets (``eco/eco_reroute.tcl``) has run only in the
+The base held no banned instance, so the script's replacement of banned
+instances by ``sg13g2_buf_2`` did not run, and no setup or hold repair ran
+either. The reroute step for open nets (``eco/eco_reroute.tcl``) has run only in the
 second attempt, on a database whose patches were lost for another reason; it
 did not run on the database signed off here. DRC density rules and the SRAM
 macros' insides stay unchecked, as at the base.

@@ -41,6 +41,32 @@ Size and cost: 35,204 placed standard cells (787,375 um2 at the base) with NUM_T
 rise comes from the 12% more wire capacitance; the cell area grew by 1.8 um2, the difference between the two flop
 sizes.
 
+## Status
+
+Release 1.0 is commit ec5ea24 (tag `release-1.0`). From a fresh clone of it with an empty build folder,
+`make signoff RELEASE=1` rebuilt both levels in 54 minutes and gave SIGNOFF PASS with the release bars for `trg`
+(31 checks passed) and `trg_eco` (32 passed, frozen and record included), and every own check passed on both
+databases (`runs/r07_release_1_0.rst`). The rebuilt databases equal those of runs 05 and 06. The ECO changed one
+instance: the driver of the one capacitance miss (317 fF against 300 fF) was resized, and the outline, pins, pin
+order and macros are unchanged (sign-off's frozen check and `eco/count_changes.tcl`). Nothing stands in
+`signoff/pending`. The block is flat, so flat timing across a hierarchy has nothing to cover.
+
+Known weaknesses:
+
+- Four mutants of sign-off's default draw survive the testbench while both bars are met, and four more of a
+  review draw (seed 7). The specification's Verification section gives for each why no port can see it: two
+  power-saving clock-gate enables in `trg_ring`, two pipeline valid flops that load a cleared register in the
+  first clock of every reset, the second flop of the bridge's acknowledge synchronizer, the read strobe `cfg_read`,
+  an early request of the bridge, and a lane's `span_fill`.
+- Thin margins on the ECO database (run 06, sign-off extraction with the updated rules): hold +0.003 ns from
+  `scan_in[15]` into the first flop of chain 15 at the fast corner in both modes; clk_smp skew 0.553 ns at the slow
+  corner (0.047 ns left); the worst SRAM data-input slew 0.594 ns against the macro's 0.5952 ns. The clock-tree
+  hook's own skew estimate was 0.14 ns optimistic against extraction in run 04, so only extracted figures are quoted.
+- A router started on the routed base reads the clock trunk's non-default-rule wires as too close to themselves and
+  rips them up; the ECO takes the rule off those six nets while it routes (run 06). The ECO's reroute step for open
+  nets has run only in a failed attempt, not on the released database.
+- The SRAM macros are black boxes in DRC and LVS; density rules were not checked.
+
 ## Building and testing
 
 `make ci` is the test command. It runs `signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants` and
@@ -68,29 +94,3 @@ chains, a four-state reset simulation, and the floorplan check. `make signoff RE
 - Yosys, with its built-in slang frontend.
 - Verilator and Icarus Verilog.
 - KLayout (the layout picture is drawn by `scripts/layout_picture.py`).
-
-## Status
-
-Release 1.0 is commit ec5ea24 (tag `release-1.0`). From a fresh clone of it with an empty build folder,
-`make signoff RELEASE=1` rebuilt both levels in 54 minutes and gave SIGNOFF PASS with the release bars for `trg`
-(31 checks passed) and `trg_eco` (32 passed, frozen and record included), and every own check passed on both
-databases (`runs/r07_release_1_0.rst`). The rebuilt databases equal those of runs 05 and 06. The ECO changed one
-instance: the driver of the one capacitance miss (317 fF against 300 fF) was resized, and the outline, pins, pin
-order and macros are unchanged (sign-off's frozen check and `eco/count_changes.tcl`). Nothing stands in
-`signoff/pending`. The block is flat, so flat timing across a hierarchy has nothing to cover.
-
-Known weaknesses:
-
-- Four mutants of sign-off's default draw survive the testbench while both bars are met, and four more of a
-  review draw (seed 7). The specification's Verification section gives for each why no port can see it: two
-  power-saving clock-gate enables in `trg_ring`, two pipeline valid flops that load a cleared register in the
-  first clock of every reset, the second flop of the bridge's acknowledge synchronizer, the read strobe `cfg_read`,
-  an early request of the bridge, and a lane's `span_fill`.
-- Thin margins on the ECO database (run 06, sign-off extraction with the updated rules): hold +0.003 ns from
-  `scan_in[15]` into the first flop of chain 15 at the fast corner in both modes; clk_smp skew 0.553 ns at the slow
-  corner (0.047 ns left); the worst SRAM data-input slew 0.594 ns against the macro's 0.5952 ns. The clock-tree
-  hook's own skew estimate was 0.14 ns optimistic against extraction in run 04, so only extracted figures are quoted.
-- A router started on the routed base reads the clock trunk's non-default-rule wires as too close to themselves and
-  rips them up; the ECO takes the rule off those six nets while it routes (run 06). The ECO's reroute step for open
-  nets has run only in a failed attempt, not on the released database.
-- The SRAM macros are black boxes in DRC and LVS; density rules were not checked.
