@@ -102,23 +102,18 @@ eco-before: final eco-kit
 		constraints/trg_func.sdc constraints/trg_shift.sdc, \
 		$(MAKE) --no-print-directory eco-report ECO_ODB=$(RESULTS)/6_final.odb ECO_LABEL=before)
 
-# The ECO runs in sessions of its own: the edits and the first route, then a check for open nets, which are
-# routed again and checked, at most three rounds, before fill.
+# The ECO runs in two sessions: the edits and the route, then fill and a check for open nets. The second writes
+# its database before it extracts, because extract_parasitics drops the router's minimum-area patches.
 ECO_RUN = $(ECO_ORFS) run ECO_START=$(CURDIR)/$(RESULTS)/6_final.odb ECO_RULES=$(CURDIR)/$(ECO_RULES) \
 	ECO_DONT_USE=$(CURDIR)/$(ECO_KIT)/dont_use.txt ECO_SDC=$(CURDIR)/constraints/trg_func.sdc \
-	ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)/before/parasitics ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.0
+	ECO_PARASITICS=$(CURDIR)/$(ECO_DIR)/before/parasitics
 
 eco: eco-before
-	$(call eco_step,route,eco/eco.tcl eco/eco_finish.tcl eco/eco_reroute.tcl $(ECO_KIT)/dont_use.txt \
-		$(ECO_KIT)/setRC.tcl flow/config.mk flow/route.mk $(STAMPS)/eco_before, \
-		rm -f $(ECO_RESULTS)/5_eco_route.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_open_nets.txt && \
+	$(call eco_step,route,eco/eco.tcl eco/eco_finish.tcl $(ECO_KIT)/dont_use.txt $(ECO_KIT)/setRC.tcl \
+		flow/config.mk flow/route.mk $(STAMPS)/eco_before, \
+		rm -f $(ECO_RESULTS)/5_eco_route.odb $(ECO_RESULTS)/6_1_fill.odb && \
 		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-		for round in 0 1 2 3; do \
-			$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish_$$round || exit 1; \
-			[ -s $(ECO_RESULTS)/eco_open_nets.txt ] || break; \
-			[ $$round -lt 3 ] || { echo "eco: nets still open after three rounds"; exit 1; }; \
-			$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute_$$round || exit 1; \
-		done && \
+		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish && \
 		test -f $(ECO_RESULTS)/6_1_fill.odb && \
 		cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 		cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \

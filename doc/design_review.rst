@@ -36,7 +36,9 @@ Serious findings
        dont-use from the first synthesis.
      - signoff slack (hold at the SRAM pins, slow and fast corners), and
        scripts/count_banned.tcl on the placed database in CI and on the final
-       database in ``make signoff`` (zero expected).
+       database in ``make signoff`` (zero expected). Run 06: the kit-update
+       ECO found no banned instance and changed one instance
+       (eco/count_changes.tcl).
    * - R2
      - After reset every care bit is 0, so a term that software never set up
        is the AND of nothing, which is 1. Arming then triggers on the first
@@ -175,7 +177,8 @@ Minor findings
      - The trunk is built with strong buffers 400 to 600 um apart and designed
        for 2.4 ns.
      - scripts/clock_latency.tcl at each corner and mode in ``make signoff``
-       (run 03 records the stock tree at 3.75 ns and the trunk at 2.25 ns)
+       (run 03 records the stock tree at 3.75 ns and the trunk at 2.25 ns;
+       2.242 ns in run 05 and 2.322 ns after the ECO in run 06)
    * - M10
      - None shown. ``trig_out`` driven from the trigger register had 3.48 ns
        for about 1 mm, and the latency stayed at 7.

@@ -1,11 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_START ECO_RULES ECO_DONT_USE ECO_SDC ECO_PARASITICS RESULTS_DIR} {
+foreach name {ECO_START ECO_DONT_USE ECO_SDC ECO_PARASITICS RESULTS_DIR REPORTS_DIR} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 901 "$name is not set"
   }
 }
-foreach file [list $::env(ECO_START) $::env(ECO_RULES) $::env(ECO_DONT_USE) $::env(ECO_SDC)] {
+foreach file [list $::env(ECO_START) $::env(ECO_DONT_USE) $::env(ECO_SDC)] {
   if {![file readable $file]} {
     utl::error FLW 902 "cannot read $file"
   }
@@ -55,7 +55,7 @@ proc worst_slack {min_max corner} {
 # start state
 set start [dict create]
 foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 remove_fillers
@@ -68,7 +68,7 @@ global_route -start_incremental
 # clears the limit, and only if none does is a buffer put in. repair_design is not used, because it ignores the
 # extracted parasitics here (EST-0027) and counts antenna diodes as fanout.
 proc electrical_misses {corner args} {
-  set listing $::env(ECO_PARASITICS)/electrical_$corner.rpt
+  set listing $::env(REPORTS_DIR)/eco_electrical_$corner.rpt
   report_check_types -max_slew -max_capacitance -corner $corner -violators -digits 4 {*}$args > $listing
   set misses {}
   set channel [open $listing]
@@ -113,7 +113,6 @@ proc net_clear {sta_net} {
   return 1
 }
 
-set block [ord::get_db_block]
 set fixed [dict create]
 foreach corner {slow fast} {
   foreach miss [electrical_misses $corner] {
@@ -155,15 +154,14 @@ foreach corner {slow fast} {
 }
 
 # setup and hold, only where they miss
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-puts [format "eco slack before repair: setup %+.4f ns (slow), hold %+.4f ns (fast)" \
-  [worst_slack max slow] [worst_slack min fast]]
-if {[worst_slack max slow] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+set setup [worst_slack max slow]
+set hold [expr {min([worst_slack min fast], [worst_slack min slow])}]
+puts [format "eco slack before repair: setup %+.4f ns (slow), hold %+.4f ns (slow and fast)" $setup $hold]
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
-if {[worst_slack min fast] < $hold_margin || [worst_slack min slow] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {$hold < 0} {
+  repair_timing -hold -hold_margin 0 -allow_setup_violations
 }
 puts [format "eco slack after repair: setup %+.4f ns (slow), hold %+.4f ns (fast)" \
   [worst_slack max slow] [worst_slack min fast]]

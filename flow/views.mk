@@ -5,10 +5,10 @@
 
 VIEWS_LEVELS = trg trg_eco
 VIEWS_CORNERS = slow typ fast
-VIEWS_RESULTS_trg = $(FLOW_WORK)/results/ihp-sg13g2/trg/base
-VIEWS_RESULTS_trg_eco = $(FLOW_WORK)/results/ihp-sg13g2/trg/eco
-VIEWS_RULES_trg = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-VIEWS_RULES_trg_eco = build/eco/kit/rcx/IHP_rcx_patterns.rules
+VIEWS_RESULTS_trg = $(RESULTS)
+VIEWS_RESULTS_trg_eco = $(ECO_RESULTS)
+VIEWS_RULES_trg = $(KIT_RULES)
+VIEWS_RULES_trg_eco = $(ECO_RULES)
 
 # corners: Liberty and the capacitance factor on the level's rules, as in sign-off
 VIEWS_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell

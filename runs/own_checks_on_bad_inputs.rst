@@ -60,6 +60,11 @@ status. The bad inputs were made by short scripts that are not kept.
    * - eco/eco_report.tcl
      - a parasitics folder that does not exist
      - eco report FAIL, cannot read the slow corner's SPEF
+   * - eco/eco_finish.tcl (open nets)
+     - the ECO's routed database with the wire of the trunk's centre net
+       removed
+     - FLW-0906, 1 nets open after routing: clk_smp_trunk_centre_net; the
+       filled database withdrawn, exit 2
    * - scripts/extract.tcl
      - the placed, unrouted database of global placement
      - extraction FAIL, extraction wrote no SPEF

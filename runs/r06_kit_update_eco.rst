@@ -170,7 +170,9 @@ Not checked
 
 The base held no banned instance, so the script's replacement of banned
 instances by ``sg13g2_buf_2`` did not run, and no setup or hold repair ran
-either. The reroute step for open nets (``eco/eco_reroute.tcl``) has run only in the
-second attempt, on a database whose patches were lost for another reason; it
-did not run on the database signed off here. DRC density rules and the SRAM
+either. The reroute step for open nets that the ECO had in attempts 2 and 3
+ran only in attempt 2, and never on a database that was kept. It was removed
+after the release: the ECO now stops with an error on an open net
+(``eco/eco_finish.tcl``), and the scripts of that commit rebuilt the run 06
+database with an identical DEF and netlist. DRC density rules and the SRAM
 macros' insides stay unchecked, as at the base.

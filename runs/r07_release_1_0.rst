@@ -147,4 +147,5 @@ Not checked
 - ``rst_smp_n`` in shift mode is listed as a crossing with a reason and not
   verified by sign-off.
 - The ECO's reroute step for open nets did not run in the release, since the
-  ECO left no open net.
+  ECO left no open net. It was removed after the release (see the run 06
+  record).

@@ -63,8 +63,8 @@ Known weaknesses:
   corner (0.047 ns left); the worst SRAM data-input slew 0.594 ns against the macro's 0.5952 ns. The clock-tree
   hook's own skew estimate was 0.14 ns optimistic against extraction in run 04, so only extracted figures are quoted.
 - A router started on the routed base reads the clock trunk's non-default-rule wires as too close to themselves and
-  rips them up; the ECO takes the rule off those six nets while it routes (run 06). The ECO's reroute step for open
-  nets has run only in a failed attempt, not on the released database.
+  rips them up; the ECO takes the rule off those six nets while it routes (run 06). The ECO stops with an error if
+  routing leaves any net open; no automatic reroute is attempted.
 - The SRAM macros are black boxes in DRC and LVS; density rules were not checked.
 
 ## Building and testing
