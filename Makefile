@@ -140,6 +140,9 @@ eco-report:
 	$(MAKE) --no-print-directory check-clock CHECK_ODB=$(ECO_ODB) CHECK_PARASITICS=$(ECO_DIR)/$(ECO_LABEL)/parasitics \
 		CHECK_DIR=$(ECO_DIR)/$(ECO_LABEL)/checks
 
+# functional ECO 2
+include eco/eco2.mk
+
 # continuous integration: function, the flow through global placement, early sign-off of both levels and the
 # floorplan check
 ci:

@@ -1,4 +1,5 @@
 include = ["signoff/trg.limits.toml", "signoff/trg_common.toml"]
+design = "design.json"
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/trg/base"
