@@ -143,14 +143,17 @@ eco-report:
 # functional ECO 2
 include eco/eco2.mk
 
-# continuous integration: function, the flow through global placement, early sign-off of both levels and the
-# floorplan check
+# continuous integration: function of the base and of the patched copy, the flow through global placement, early
+# sign-off of every level and the floorplan check
 ci:
 	signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	signoff run signoff/trg_eco.toml --only lock --out build/signoff/ci_lock_eco
+	$(MAKE) eco2-synth
+	signoff run signoff/trg_eco2.toml --only lock,design,bench --out build/signoff/ci_function_eco2
 	$(MAKE) globalplace eco-kit
 	signoff run signoff/trg.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
 	signoff run signoff/trg_eco.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_eco
+	signoff run signoff/trg_eco2.toml --early $(ECO2_RESULTS)/1_2_yosys.v --out build/signoff/ci_early_eco2
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
 		CHECK_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(RESULTS)/2_floorplan.sdc
 

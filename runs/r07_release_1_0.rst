@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ec5ea24 (tag ``release-1.0``). In a fresh clone of that commit, with an
+Release 1.0 is commit ec5ea24. In a fresh clone of that commit, with an
 empty build folder, ``make signoff RELEASE=1`` rebuilt the base from RTL to
 GDS, its views, the kit update, the ECO and the ECO's views, ran ``signoff run
 --release`` on both levels, and then the project's own checks on both

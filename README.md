@@ -43,7 +43,7 @@ sizes.
 
 ## Status
 
-Release 1.0 is commit ec5ea24 (tag `release-1.0`). From a fresh clone of it with an empty build folder,
+Release 1.0 is commit ec5ea24. From a fresh clone of it with an empty build folder,
 `make signoff RELEASE=1` rebuilt both levels in 54 minutes and gave SIGNOFF PASS with the release bars for `trg`
 (31 checks passed) and `trg_eco` (32 passed, frozen and record included), and every own check passed on both
 databases (`runs/r07_release_1_0.rst`). The rebuilt databases equal those of runs 05 and 06. The ECO changed one
