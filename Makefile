@@ -191,6 +191,7 @@ check-clock-%:
 	if [ ! -f $$spef ]; then echo "clock tree                   FAIL  no extracted parasitics for $(CHECK_ODB)"; exit 1; fi; \
 	echo "clock tree                   INFO  $$corner $$mode, $$source $$spef"; \
 	ODB_FILE=$(CHECK_ODB) CORNER=$$corner SDC_FILE=constraints/trg_$$mode.sdc SPEF_FILE=$$spef \
+		LISTED_SINKS="$(CHECK_LISTED_SINKS)" \
 		$(OPENROAD_CHECK) scripts/clock_latency.tcl >$(CHECK_DIR)/clock_$*.log 2>&1; status=$$?; \
 	$(CHECK_LINES) $(CHECK_DIR)/clock_$*.log; exit $$status
 
@@ -206,7 +207,8 @@ check-scan:
 
 check-xprop:
 	@mkdir -p $(CHECK_DIR)
-	@OUT_DIR=$(CHECK_DIR)/xprop scripts/reset_xprop.sh >$(CHECK_DIR)/xprop.log 2>&1; status=$$?; \
+	@OUT_DIR=$(CHECK_DIR)/xprop $(if $(CHECK_RTL_FILES),RTL_FILES="$(CHECK_RTL_FILES)") scripts/reset_xprop.sh \
+		>$(CHECK_DIR)/xprop.log 2>&1; status=$$?; \
 	cat $(CHECK_DIR)/xprop.log; exit $$status
 
 check-floorplan: eco-kit
@@ -216,26 +218,32 @@ check-floorplan: eco-kit
 		>$(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
 	grep -E '^[^ ].{27} (PASS|FAIL|INFO)  |^check_floorplan' $(CHECK_DIR)/floorplan.log; exit $$status
 
-# full sign-off of both levels from a clean build: the flow, the ECO and the views, then the command on each level
+# full sign-off of every level from a clean build: the flow, both ECOs and the views, then the command on each level
 # and the own checks on each database, every one of them run
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
-SIGNOFF_CORES = 7
+SIGNOFF_CORES = 5
+SIGNOFF_LEVELS = trg trg_eco trg_eco2
 signoff:
-	rm -rf $(FLOW_WORK) build/eco build/views build/checks build/checks_eco
+	rm -rf $(FLOW_WORK) build/eco build/eco2 build/views build/checks build/checks_eco build/checks_eco2
 	$(MAKE) final
 	$(MAKE) views-trg
 	$(MAKE) eco
 	$(MAKE) views-trg_eco
-	status=0; \
-	signoff run signoff/trg.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/trg \
-		>build/signoff_trg.log 2>&1 & base=$$!; \
-	signoff run signoff/trg_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/trg_eco \
-		>build/signoff_trg_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	tail -1 build/signoff_trg.log build/signoff_trg_eco.log; \
+	$(MAKE) eco2
+	$(MAKE) views-trg_eco2
+	status=0; pids=; \
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$$level \
+			>build/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do tail -1 build/signoff_$$level.log; done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_PARASITICS=build/signoff/trg_eco/parasitics \
 		CHECK_DIR=build/checks_eco || status=1; \
+	$(MAKE) checks CHECK_ODB=$(ECO2_RESULTS)/6_final.odb CHECK_PARASITICS=build/signoff/trg_eco2/parasitics \
+		CHECK_DIR=build/checks_eco2 CHECK_RTL_FILES="$(ECO2_FILES)" CHECK_LISTED_SINKS="$(ECO2_NEW_SINKS)" \
+		|| status=1; \
 	exit $$status
 
 clean:

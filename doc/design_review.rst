@@ -260,3 +260,80 @@ Second review
      - bench run test=commands (an always-true term triggers at the first
        eligible sample), bench run test=sequencer (256 occurrences, the first
        a long pulse)
+
+Review of functional ECO 2
+--------------------------
+
+The plan of the pulse-width change (*Mariazell-TRG implementation
+specification*, section Functional ECO 2) was reviewed in the same way, from
+the requirements, the plan and the released interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With no east leaf free, the new flops hang on a buffer off the east
+       register tap. They sit three or more tree levels above the other sinks
+       and arrive near 1.0 ns at the slow corner against 1.769 ns for the
+       earliest sink, so skew is about 1.3 ns against 0.6 ns. At the fast
+       corner the pulse counter then clocks about 0.4 ns ahead of the
+       ``trig_out`` register and hold fails. The rerouted tap net also loses
+       its non-default rule.
+     - serious
+     - New flops go only on ungated leaf nets of the east register tree with
+       spare fanout, or on a clone of such a leaf buffer on the same parent
+       net, never on a tap or trunk net. Each new sink must arrive inside the
+       existing window.
+     - own clock check on the trg_eco2 database (insertion and skew at both
+       corners in both modes, new sinks listed), signoff slack (hold at the
+       fast corner) and signoff routing
+   * - E2
+     - Written like ``POST_COUNT``, the width register and its working copy
+       sit behind clock gates, so their D inputs in the new netlist are bare
+       ``cfg_wdata[3:0]`` and the width register. Copied onto a free-running
+       leaf, a write to ``POST_COUNT`` also sets the width and the copy
+       follows without an ARM. A leaf chosen by distance can be a gated
+       readout branch.
+     - serious
+     - The new registers are plain enable flops, so that each enable is inside
+       the copied cone, and the ECO accepts only ungated leaves.
+     - signoff equiv of the trg_eco2 netlist against the patched RTL's
+       netlist, bench run (``POST_COUNT`` and ``TRIG_WIDTH`` written in turn,
+       each pulse measured)
+   * - E3
+     - A pulse restarted by a new trigger cannot happen. After ABORT, ARM
+       with FORCE reaches the sequencer at least 11 cycles later and the
+       forced trigger follows 7 cycles after that, so a pulse of 16 cycles
+       has ended.
+     - minor
+     - The interface states the minimum low time between pulses instead.
+     - bench run (W = 16, fastest ABORT, ARM and FORCE, two separate pulses
+       and the low time measured)
+   * - E4
+     - The released bench expects ERROR at 0x030, its random unmapped probes
+       start there, and the model treats it as unmapped.
+     - minor
+     - The patch moves these probes to 0x034 and maps 0x030 in the model.
+     - bench run test=ahb on the patched copy
+   * - E5
+     - The SRAM input launch flops already have the kit's largest scan-flop
+       drive, so 5% of slew margin needs a buffer, and on a net that also
+       feeds write-pointer logic such a buffer lengthens the worst setup path.
+     - minor
+     - A buffer beside each SRAM pin concerned, with the other loads left on
+       the flop's net. The buffers count in the change.
+     - signoff electrical and slack figures before and after, in the run
+       record of trg_eco2
+   * - E6
+     - A configuration that takes the RTL and bench from the base's design
+       file runs the old bench on the new netlist and compares it with the
+       old RTL.
+     - minor
+     - trg_eco2 has its own design file listing the patched RTL and bench.
+     - signoff bench, gatesim, rtl and equiv on trg_eco2

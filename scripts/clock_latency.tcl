@@ -122,6 +122,23 @@ if {$sram_count != 8 || $sram_total != 8} {
 set arrivals [lsort -real -index 1 $arrivals]
 lassign [lindex $arrivals 0] first_pin first_arrival
 lassign [lindex $arrivals end] last_pin last_arrival
+
+# sinks named by the caller, such as the flops that an ECO added, each with its place in the window
+if {[info exists ::env(LISTED_SINKS)] && $::env(LISTED_SINKS) ne ""} {
+  foreach pattern $::env(LISTED_SINKS) {
+    set matched 0
+    foreach item $arrivals {
+      if {[string match $pattern [lindex $item 0]]} {
+        puts [format "clk_smp listed sink          INFO  %.3f ns at %s (window %.3f to %.3f), %s" \
+          [lindex $item 1] [lindex $item 0] $first_arrival $last_arrival $label]
+        incr matched
+      }
+    }
+    if {$matched == 0} {
+      fail "no clk_smp sink matches the listed $pattern"
+    }
+  }
+}
 set verdict [expr {$last_arrival <= $insertion_limit ? "PASS" : "FAIL"}]
 puts [format "clk_smp insertion delay      %s  %.3f ns at %s (limit %.1f), %s, %d sinks with %d SRAMs" \
   $verdict $last_arrival $last_pin $insertion_limit $label [llength $arrivals] $sram_count]
