@@ -11,6 +11,15 @@ configures the block through an AHB-Lite slave on hclk.
 This page gives what is seen at the ports and in the registers. It is the
 reference for the testbench and the reference model.
 
+Levels
+------
+
+This page covers the three sign-off levels. ``trg`` and ``trg_eco`` (release
+1.0) have the same function. ``trg_eco2`` (release 1.1) adds the
+``TRIG_WIDTH`` register at 0x030, which sets the width of the ``trig_out``
+pulse. In ``trg`` and ``trg_eco`` the pulse is one cycle and 0x030 is
+unmapped. Everything else on this page applies to every level.
+
 Conventions
 -----------
 
@@ -86,7 +95,7 @@ Ports
      - 1
      - out
      - clk_smp
-     - one-cycle pulse for each trigger
+     - pulse of W cycles for each trigger (``TRIG_WIDTH``)
    * - ``hclk``
      - 1
      - in
@@ -213,13 +222,13 @@ The capture state is read in ``STATUS``.
      - the record is frozen and drains on the stream
 
 An accepted ARM command copies ``POST_COUNT`` (P), ``SEQ_MODE``,
-``SEQ_WINDOW``, ``HOLDOFF`` and ``OCCURRENCE`` into the sequencer, and later
-writes to these registers apply to the next arming. Let a be the first valid
-sample after the ARM command takes effect. The pre-trigger part holds
-F = 511 - P samples. Samples from a + F on are eligible, and the state moves
-from FILL to WAIT at the first of them (sample a itself when P is 511). Only an
-eligible sample can be the trigger sample, so a record never holds a sample
-from before the arming.
+``SEQ_WINDOW``, ``HOLDOFF``, ``OCCURRENCE`` and ``TRIG_WIDTH`` into the
+sequencer, and later writes to these registers apply to the next arming. Let
+a be the first valid sample after the ARM command takes effect. The
+pre-trigger part holds F = 511 - P samples. Samples from a + F on are
+eligible, and the state moves from FILL to WAIT at the first of them (sample
+a itself when P is 511). Only an eligible sample can be the trigger sample,
+so a record never holds a sample from before the arming.
 
 An occurrence of a group at an eligible sample n is a change of that group
 from 0 to 1 between the previous eligible sample and n. At the first eligible
@@ -242,10 +251,6 @@ The record then holds, for every channel, the 512 valid samples that end with
 the P-th sample after the trigger sample, and the trigger sample is entry
 511 - P of the record (0 is the oldest). With P = 0 the trigger sample is the
 last entry. The state is then DRAIN.
-
-``trig_out`` is high for exactly one cycle for each trigger, in cycle c + 8
-when the trigger sample is at the ports in cycle c. This latency does not
-depend on the bubbles around the trigger sample.
 
 Commands
 --------
@@ -288,7 +293,28 @@ command takes effect, so a force in a bubble takes the next valid sample as
 its trigger sample. An ARM that restarts FILL drops a FORCE held from
 before, unless the same write sets FORCE again. When a command takes effect
 in the same cycle as a trigger, the command is applied first. An abort then
-removes the trigger and ``trig_out`` stays low.
+removes the trigger and ``trig_out`` stays low. An abort after the trigger
+leaves the pulse running.
+
+Trigger output
+--------------
+
+``trig_out`` rises in cycle c + 8 when the trigger sample is at the ports in
+cycle c, and stays high for exactly W = ``TRIG_WIDTH`` + 1 cycles (1 to 16),
+with the width copied at the arming. Neither the latency nor the width
+depends on the bubbles around the trigger sample. Once the pulse has risen
+it runs its W cycles whatever the commands that follow, so an ABORT ends the
+capture but not the pulse. Only ``rst_smp_n`` ends a pulse early.
+
+Two pulses rise at least 18 cycles apart, so ``trig_out`` is low for at
+least 18 - W cycles between them (2 cycles at W = 16). The fastest way to a
+second trigger is an ABORT that leaves the first trigger in place, followed
+by an ARM with FORCE. Counted from the rise of the first pulse, the ABORT
+takes effect no earlier than that cycle, and the ARM at least 11 cycles
+later, because every configuration write passes the four-phase handshake of
+the bridge, with two-flop synchronizers in each direction, whatever the
+hclk frequency. The sample that the ARM forces then reaches ``trig_out`` 7
+cycles after the ARM takes effect.
 
 Record stream
 -------------
@@ -395,6 +421,10 @@ each of them is 0 after ``rst_smp_n``.
      - ``EXT_POLARITY``
      - RW
      - bit t: polarity of event 96 in term t
+   * - 0x030
+     - ``TRIG_WIDTH``
+     - RW
+     - [3:0] W - 1, width of the ``trig_out`` pulse (``trg_eco2`` only)
 
 Lane k has a block of registers at 0x800 + 0x80 k (k = 0 to 15).
 
@@ -440,7 +470,8 @@ Lane k has a block of registers at 0x800 + 0x80 k (k = 0 to 15).
      - [5:0] care of events 6k to 6k+5, [13:8] their polarity
 
 Every other address is unmapped, including the ``TERM_SELECT`` words of
-terms t >= NUM_TERMS and every global address from 0x030 to 0x7FF.
+terms t >= NUM_TERMS and every global address from 0x034 to 0x7FF (from
+0x030 in ``trg`` and ``trg_eco``).
 
 Lane registers, ``TERM_ENABLE``, ``TERM_GROUP``, ``EXT_CARE`` and
 ``EXT_POLARITY`` are used as they stand. A write to one of them takes effect
@@ -486,8 +517,8 @@ Each reset acts alone.
      - ``rst_smp_n``
      - ``hresetn``
    * - clears
-     - configuration registers, detector lanes, sequencer (to IDLE), rings
-       and readout
+     - configuration registers, detector lanes, sequencer (to IDLE), rings,
+       readout and a ``trig_out`` pulse in progress
      - the AHB-Lite slave and the handshake flops of the bridge
    * - keeps
      - the clk_smp half of the bridge, so a raised request is always
