@@ -218,8 +218,8 @@ check-floorplan: eco-kit
 		>$(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
 	grep -E '^[^ ].{27} (PASS|FAIL|INFO)  |^check_floorplan' $(CHECK_DIR)/floorplan.log; exit $$status
 
-# full sign-off of every level from a clean build: the flow, both ECOs and the views, then the command on each level
-# and the own checks on each database, every one of them run
+# full sign-off of every level from a clean build: the flow, both ECOs and the views, then the command on each level,
+# the own checks on each database and the check of each level's committed timing views, every one of them run
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SIGNOFF_CORES = 5
 SIGNOFF_LEVELS = trg trg_eco trg_eco2
@@ -244,6 +244,7 @@ signoff:
 	$(MAKE) checks CHECK_ODB=$(ECO2_RESULTS)/6_final.odb CHECK_PARASITICS=build/signoff/trg_eco2/parasitics \
 		CHECK_DIR=build/checks_eco2 CHECK_RTL_FILES="$(ECO2_FILES)" CHECK_LISTED_SINKS="$(ECO2_NEW_SINKS)" \
 		|| status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 clean:

@@ -179,10 +179,12 @@ registers within 0.044 ns of the mean (run 06). No
 insertion limit applies to it.
 
 The Liberty views carry the clock tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the clock pins, written without the pin's
-driving cell. The ECO's slow ``clk_smp`` maximum is 2.175 ns against 2.322 ns
-from the clock check (run 06; 2.100 against 2.242 ns at the base, run 05),
-so the cap is judged on the clock check's figure.
+``max_clock_tree_path`` arcs of the clock pins. They are timed with the slew
+of the pin's ``sg13g2_buf_8`` but without its delay, and without the OCV
+derate. The ECO's slow ``clk_smp`` maximum is 2.198 ns against 2.322 ns from
+the clock check (``make views-trg_eco`` and run 06; 2.122 against 2.242 ns at
+the base, ``make views-trg`` and run 05), so the cap is judged on the clock
+check's figure.
 
 Port budgets
 ------------
@@ -469,6 +471,134 @@ The SDC written by the flow (``6_final.sdc`` beside each database) has the
 reference pins spelled out. The fast models use the SRAM's fast Liberty at
 1.32 V and -55 C, the only fast corner that the kit has for it.
 
+Accuracy of the Liberty views
+-----------------------------
+
+Each view is written by ``write_timing_model`` in an OpenROAD session that
+holds one corner, on the level's final database and extraction, in ``func``
+with ``scan_en`` and ``test_mode`` low. Every port's ``set_driving_cell`` is
+replaced by the slew that the driver gives at the pin, because the driver's
+own delay into the pin's net belongs to the top, which sees the view's pin
+capacitance. ``write_timing_model`` sets the SDC's timing derates aside, so
+every clock-to-output, setup and hold figure is then set to flat timing of the
+same session with the 5% OCV derate of sign-off. A clock-to-output table
+equals flat timing at the pin capacitance plus the budgets' 20 fF, and its
+slope over the load is raised by 5%.
+
+The views of release 1.0 were written without the derate and with ideal
+slews at the pins, and they were optimistic at every corner. The release
+notes blamed the wire resistance between the output buffer and the port for
+the ``trig_out`` figure, but that wire is in the model. The steps below take
+``trig_out`` at the base (slow corner, rising output, 20 fF) from flat timing
+without derate and with ideal slews to the new view. They are flat timing by
+``scripts/port_arcs.tcl`` on the base database and the views' slow
+extraction, with the SDC's derates and port drivers put back one at a time.
+
+.. list-table:: ``trig_out`` clock-to-output at the base, slow corner
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - timing
+     - ns
+     - step
+   * - release 1.0 view
+     - 2.511
+     -
+   * - flat, no derate, ideal slew at ``clk_smp``
+     - 2.468
+     - -0.044
+   * - flat, with the slew of the clock pin's ``sg13g2_buf_8``
+     - 2.490
+     - +0.022
+   * - flat, with the 5% OCV derate (the new view)
+     - 2.614
+     - +0.125
+
+The old model lumps the output wire into one capacitance at the buffer, which
+is 44 ps pessimistic here, and the derate and the clock pin's slew outweigh
+it. The 80 ps of the earlier note is flat timing with the derate but with an
+ideal clock slew (2.591 ns). Over all arcs of the base at the slow corner the
+derate accounts for up to 174 ps of clock-to-output, 223 ps of setup and
+128 ps of hold (``make views-trg``, which prints how far flat timing moved
+each kind), and the input drivers' slews for up to 63 ps of setup.
+
+``make check-views-trg`` and ``make check-views-trg_eco`` compare every
+clock-to-output, setup and hold arc of the committed views with flat timing of
+the level's database, extracted as above with the level's own rules, at each
+corner (``scripts/check_views.tcl``). The check fails where a view is faster
+than flat timing by more than 1 ps, since the views are written in steps of
+10 fs and set to flat timing, and it fails on a missing or unreadable view, on
+an arc without a flat path and on a flat path without an arc. It also holds
+the views to the early derate that the top applies (below). The worst
+difference of each kind is positive where the view is optimistic.
+
+.. list-table:: Views against flat timing, worst difference in ps
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - level
+     - corner
+     - clock-to-output, 1.0
+     - setup, 1.0
+     - hold, 1.0
+     - every kind, new
+   * - ``trg``
+     - slow
+     - +136.0
+     - +245.9
+     - +132.7
+     - +0.0
+   * - ``trg``
+     - typical
+     - +80.8
+     - +147.7
+     - +81.8
+     - +0.0
+   * - ``trg``
+     - fast
+     - +50.4
+     - +94.0
+     - +53.8
+     - +0.0
+   * - ``trg_eco``
+     - slow
+     - +146.4
+     - +257.3
+     - +137.1
+     - +0.0
+   * - ``trg_eco``
+     - typical
+     - +86.9
+     - +153.8
+     - +84.3
+     - +0.0
+   * - ``trg_eco``
+     - fast
+     - +53.9
+     - +97.4
+     - +55.3
+     - +0.0
+
+The 1.0 figures are ``make check-views-LEVEL`` on the views of release 1.0
+(commit e5d59d0), and the new ones the same command on the views now
+committed. Each corner checks 1,257 arcs.
+
+A view has one clock-to-output table for each output, and it holds the late
+figure, so a hold check at the top from the block's outputs would use it as
+the earliest arrival too. The top must derate the block's instance early:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 0.90 [get_cells BLOCK_INSTANCE]
+
+Flat early timing is 0.905 of the view at worst, over every output, corner
+and level (``make check-views-LEVEL``). The top's own 5% late derate on every
+cell also reaches the block's arcs and leaves them 5% pessimistic. Setup and hold
+of the inputs are check arcs, which ``-cell_delay`` does not derate. Two
+``set_max_delay`` paths from ``rst_smp_n`` end on a gate input and not on a
+register, so no view states them, and the top must bound ``rst_smp_n`` as the
+block's SDC does.
+
 What the block does not check
 -----------------------------
 
@@ -488,12 +618,9 @@ and the chip must cover them at its level:
 - The crossing search did not cover ``shift``, and ``rst_smp_n`` in ``shift``
   is listed with a reason but not verified.
 - The committed views are compared with a rebuild by sign-off's rebuilt
-  check, within its 1% tolerance. Their timing was read for sense only
-  (``trig_out`` and ``rd_*`` clock-to-output, ``smp_*`` and ``h*`` setup, and
-  the fast view faster than the slow one), and only ``trig_out`` at the base
-  was compared with flat timing: the view is about 80 ps optimistic there at
-  the slow corner, because the model loses the wire resistance between the
-  output buffer and the port.
+  check, within its 1% tolerance, and with flat timing by the project's views
+  check (section Accuracy of the Liberty views). Their clock tree arcs and
+  output slew tables were not compared, and ``shift`` has no views.
 - The ``clk_smp`` insertion delay was not measured at the typical corner.
 
 The SRAMs are modelled by the kit's Liberty at its three corners, for timing

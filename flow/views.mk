@@ -1,78 +1,127 @@
 # hand-off views
-# Each level's views come from its final database in OpenROAD sessions of their own: one extraction, then one
-# timing session for each corner with only that corner's Liberty and SPEF loaded, because with several corners
-# loaded the fast view takes the slow clock-to-output.
+# Each level's views come from its final database in OpenROAD sessions of their own: one extraction, then for each
+# corner one session that reads the port drivers' slews and one that writes the views with only that corner's Liberty
+# and SPEF loaded, because with several corners loaded the fast view takes the slow clock-to-output.
 
-VIEWS_LEVELS = trg trg_eco
+VIEWS_DIR = build/views
 VIEWS_CORNERS = slow typ fast
-VIEWS_RESULTS_trg = $(RESULTS)
-VIEWS_RESULTS_trg_eco = $(ECO_RESULTS)
-VIEWS_RULES_trg = $(KIT_RULES)
-VIEWS_RULES_trg_eco = $(ECO_RULES)
+VIEWS_OPENROAD = timeout 3600 openroad -no_splash -no_init -threads 4 -exit
 
-# corners: Liberty and the capacitance factor on the level's rules, as in sign-off
+# corners: Liberty and the extraction that sign-off reads, the level's rules scaled by scripts/extract.tcl
 VIEWS_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 VIEWS_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
 VIEWS_LIBS_slow = $(VIEWS_CELL_LIB)_slow_1p08V_125C.lib $(VIEWS_SRAM_LIB)_slow_1p08V_125C.lib
 VIEWS_LIBS_typ = $(VIEWS_CELL_LIB)_typ_1p20V_25C.lib $(VIEWS_SRAM_LIB)_typ_1p20V_25C.lib
 VIEWS_LIBS_fast = $(VIEWS_CELL_LIB)_fast_1p32V_m40C.lib $(VIEWS_SRAM_LIB)_fast_1p32V_m55C.lib
-VIEWS_OPENROAD = timeout 3600 openroad -no_splash -no_init -threads 4 -exit
+VIEWS_SPEF_slow = slow_1p08V_125C.spef
+VIEWS_SPEF_typ = typ_1p20V_25C.spef
+VIEWS_SPEF_fast = fast_1p32V_m40C.spef
 
-# Arguments: level. The Liberty views are timed in the functional mode as sign-off reads it, scan_en and
-# test_mode held low, and without set_driving_cell, because write_timing_model would count the clock port's
-# driving cell into every arc.
-define views_level
+# Arguments: level, output folder. The extraction goes to OUT/work, and the functional SDC without its
+# set_driving_cell lines to OUT/work/model.sdc.
+define views_extract
 	@test -f $(VIEWS_RESULTS_$(1))/6_final.odb || { echo "views-$(1): no database $(VIEWS_RESULTS_$(1))/6_final.odb"; exit 1; }
 	@test -f $(VIEWS_RULES_$(1)) || { echo "views-$(1): no extraction rules $(VIEWS_RULES_$(1))"; exit 1; }
-	mkdir -p build/views/$(1)/work
-	rm -f build/views/$(1)/trg_top* build/views/$(1)/work/*.spef build/views/$(1)/work/*.lib build/views/$(1)/work/*.lef
+	mkdir -p $(2)/work
+	rm -f $(2)/work/*.spef $(2)/work/*.lib $(2)/work/*.lef $(2)/work/slews_*.txt
+	grep -v '^set_driving_cell' constraints/trg_func.sdc >$(2)/work/model.sdc
+	ODB_FILE=$(VIEWS_RESULTS_$(1))/6_final.odb RULES=$(VIEWS_RULES_$(1)) OUT_DIR=$(2)/work \
+		$(VIEWS_OPENROAD) scripts/extract.tcl >$(2)/work/extract.log 2>&1 || \
+		{ tail -20 $(2)/work/extract.log; exit 1; }
+endef
 
-	cp $(VIEWS_RESULTS_$(1))/6_final.gds build/views/$(1)/trg_top.gds
-	cp $(VIEWS_RESULTS_$(1))/6_final.v build/views/$(1)/trg_top.v
-	cp constraints/trg_func.sdc build/views/$(1)/trg_top_func.sdc
-	cp constraints/trg_shift.sdc build/views/$(1)/trg_top_shift.sdc
-	grep -v '^set_driving_cell' constraints/trg_func.sdc >build/views/$(1)/work/model.sdc
-
-	ODB_FILE=$(VIEWS_RESULTS_$(1))/6_final.odb RULES=$(VIEWS_RULES_$(1)) OUT_DIR=build/views/$(1)/work \
-		$(VIEWS_OPENROAD) scripts/extract.tcl >build/views/$(1)/work/extract.log 2>&1 || \
-		{ tail -20 build/views/$(1)/work/extract.log; exit 1; }
-	cp build/views/$(1)/work/slow_1p08V_125C.spef build/views/$(1)/trg_top_slow.spef
-	cp build/views/$(1)/work/typ_1p20V_25C.spef build/views/$(1)/trg_top_typ.spef
-	cp build/views/$(1)/work/fast_1p32V_m40C.spef build/views/$(1)/trg_top_fast.spef
+# Arguments: level. The Liberty views are timed in the functional mode as sign-off reads it, scan_en and
+# test_mode held low, with each port's driving cell replaced by the slew that it gives at the pin, because
+# write_timing_model would count the drivers' own delay into every arc.
+define views_level
+	$(call views_extract,$(1),$(VIEWS_DIR)/$(1))
+	rm -f $(VIEWS_DIR)/$(1)/trg_top*
+	cp $(VIEWS_RESULTS_$(1))/6_final.gds $(VIEWS_DIR)/$(1)/trg_top.gds
+	cp $(VIEWS_RESULTS_$(1))/6_final.v $(VIEWS_DIR)/$(1)/trg_top.v
+	cp constraints/trg_func.sdc $(VIEWS_DIR)/$(1)/trg_top_func.sdc
+	cp constraints/trg_shift.sdc $(VIEWS_DIR)/$(1)/trg_top_shift.sdc
+	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_DIR)/$(1)/work/$(VIEWS_SPEF_$(corner)) \
+		$(VIEWS_DIR)/$(1)/trg_top_$(corner).spef;)
 
 	for corner in $(VIEWS_CORNERS); do \
 		case $$corner in \
-			slow) libs="$(VIEWS_LIBS_slow)"; lef=build/views/$(1)/work/trg_top.lef ;; \
-			typ) libs="$(VIEWS_LIBS_typ)"; lef= ;; \
-			fast) libs="$(VIEWS_LIBS_fast)"; lef= ;; \
+			slow) libs="$(VIEWS_LIBS_slow)"; spef=$(VIEWS_SPEF_slow); lef=$(VIEWS_DIR)/$(1)/work/trg_top.lef ;; \
+			typ) libs="$(VIEWS_LIBS_typ)"; spef=$(VIEWS_SPEF_typ); lef= ;; \
+			fast) libs="$(VIEWS_LIBS_fast)"; spef=$(VIEWS_SPEF_fast); lef= ;; \
 		esac; \
-		env -u TRG_SCAN_FREE VIEWS_ODB=$(VIEWS_RESULTS_$(1))/6_final.odb VIEWS_LIBS="$$libs" VIEWS_LEF=$$lef \
-			VIEWS_SPEF=build/views/$(1)/trg_top_$$corner.spef VIEWS_SDC=build/views/$(1)/work/model.sdc \
-			VIEWS_LIBRARY=trg_top_$$corner VIEWS_MODEL=build/views/$(1)/work/trg_top_$$corner.lib \
-			$(VIEWS_OPENROAD) scripts/timing_model.tcl >build/views/$(1)/work/model_$$corner.log 2>&1 || \
-			{ tail -20 build/views/$(1)/work/model_$$corner.log; exit 1; }; \
+		VIEWS_ODB=$(VIEWS_RESULTS_$(1))/6_final.odb VIEWS_LIBS="$$libs" VIEWS_SPEF=$(VIEWS_DIR)/$(1)/work/$$spef \
+			VIEWS_SDC=constraints/trg_func.sdc SLEWS_FILE=$(VIEWS_DIR)/$(1)/work/slews_$$corner.txt \
+			$(VIEWS_OPENROAD) scripts/port_slews.tcl >$(VIEWS_DIR)/$(1)/work/slews_$$corner.log 2>&1 || \
+			{ tail -20 $(VIEWS_DIR)/$(1)/work/slews_$$corner.log; exit 1; }; \
+		env -u TRG_SCAN_FREE VIEWS_ODB=$(VIEWS_RESULTS_$(1))/6_final.odb VIEWS_LIBS="$$libs" \
+			VIEWS_SPEF=$(VIEWS_DIR)/$(1)/work/$$spef VIEWS_SDC=$(VIEWS_DIR)/$(1)/work/model.sdc \
+			VIEWS_SLEWS=$(VIEWS_DIR)/$(1)/work/slews_$$corner.txt VIEWS_LEF=$$lef \
+			VIEWS_LIBRARY=trg_top_$$corner VIEWS_MODEL=$(VIEWS_DIR)/$(1)/work/trg_top_$$corner.lib \
+			$(VIEWS_OPENROAD) scripts/timing_model.tcl >$(VIEWS_DIR)/$(1)/work/model_$$corner.log 2>&1 || \
+			{ tail -20 $(VIEWS_DIR)/$(1)/work/model_$$corner.log; exit 1; }; \
+		grep '^timing model' $(VIEWS_DIR)/$(1)/work/model_$$corner.log; \
 	done
 
-	{ echo '# generated by make views-$(1) (flow/views.mk); do not edit'; cat build/views/$(1)/work/trg_top.lef; } \
-		>build/views/$(1)/trg_top.lef
+	{ echo '# generated by make views-$(1) (flow/views.mk); do not edit'; cat $(VIEWS_DIR)/$(1)/work/trg_top.lef; } \
+		>$(VIEWS_DIR)/$(1)/trg_top.lef
 	for corner in $(VIEWS_CORNERS); do \
 		{ echo '/* generated by make views-$(1) (flow/views.mk); do not edit */'; \
-			cat build/views/$(1)/work/trg_top_$$corner.lib; } >build/views/$(1)/trg_top_$$corner.lib || exit 1; \
+			cat $(VIEWS_DIR)/$(1)/work/trg_top_$$corner.lib; } >$(VIEWS_DIR)/$(1)/trg_top_$$corner.lib || exit 1; \
 	done
 endef
 
-.PHONY: views $(addprefix views-,$(VIEWS_LEVELS)) $(addprefix update-views-,$(VIEWS_LEVELS))
-views: $(addprefix views-,$(VIEWS_LEVELS))
+# own check: every port arc of a level's Liberty views against flat timing of its database, corner by corner
+# The views under CHECK_VIEWS_FROM/LEVEL are checked, by default the committed ones.
+CHECK_VIEWS_FROM = views
+CHECK_VIEWS_DIR = build/checks/views
 
-views-trg: final
-	$(call views_level,trg)
+# Arguments: level.
+define views_check
+	$(call views_extract,$(1),$(CHECK_VIEWS_DIR)/$(1))
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+		case $$corner in \
+			slow) libs="$(VIEWS_LIBS_slow)"; spef=$(VIEWS_SPEF_slow) ;; \
+			typ) libs="$(VIEWS_LIBS_typ)"; spef=$(VIEWS_SPEF_typ) ;; \
+			fast) libs="$(VIEWS_LIBS_fast)"; spef=$(VIEWS_SPEF_fast) ;; \
+		esac; \
+		log=$(CHECK_VIEWS_DIR)/$(1)/check_$$corner.log; \
+		VIEWS_ODB=$(VIEWS_RESULTS_$(1))/6_final.odb VIEWS_LIBS="$$libs" \
+			VIEWS_SPEF=$(CHECK_VIEWS_DIR)/$(1)/work/$$spef VIEWS_SDC=constraints/trg_func.sdc \
+			SLEWS_FILE=$(CHECK_VIEWS_DIR)/$(1)/work/slews_$$corner.txt \
+			$(VIEWS_OPENROAD) scripts/port_slews.tcl >$$log 2>&1 || \
+			{ printf '%-28s FAIL  no port slews\n' "views $$corner"; tail -5 $$log; status=1; continue; }; \
+		env -u TRG_SCAN_FREE CHECK_CORNER=$$corner CHECK_LIBERTY=$(CHECK_VIEWS_FROM)/$(1)/trg_top_$$corner.lib \
+			VIEWS_ODB=$(VIEWS_RESULTS_$(1))/6_final.odb VIEWS_LIBS="$$libs" \
+			VIEWS_SPEF=$(CHECK_VIEWS_DIR)/$(1)/work/$$spef VIEWS_SDC=$(CHECK_VIEWS_DIR)/$(1)/work/model.sdc \
+			VIEWS_SLEWS=$(CHECK_VIEWS_DIR)/$(1)/work/slews_$$corner.txt \
+			$(VIEWS_OPENROAD) scripts/check_views.tcl >>$$log 2>&1 || status=1; \
+		grep -E '^views ' $$log || { printf '%-28s FAIL  the check printed nothing\n' "views $$corner"; status=1; }; \
+	done; \
+	echo "check-views-$(1): $$([ $$status = 0 ] && echo PASS || echo FAIL) for $(CHECK_VIEWS_FROM)/$(1)"; \
+	exit $$status
+endef
 
-views-trg_eco: eco
-	$(call views_level,trg_eco)
+# Arguments: level, flow results folder, extraction rules, target that builds the database. The committed copies
+# under views/ change only by update-views-LEVEL, so that the rebuilt check compares them with a fresh build.
+define views_add
+VIEWS_LEVELS += $(1)
+VIEWS_RESULTS_$(1) = $(2)
+VIEWS_RULES_$(1) = $(3)
+.PHONY: views-$(1) check-views-$(1) update-views-$(1)
+views: views-$(1)
+views-$(1): $(4)
+	$$(call views_level,$(1))
+check-views: check-views-$(1)
+check-views-$(1):
+	$$(call views_check,$(1))
+update-views-$(1):
+	@test -f $$(VIEWS_DIR)/$(1)/trg_top.lef || { echo "$$@: run make views-$(1) first"; exit 1; }
+	@mkdir -p views/$(1)
+	cp $$(foreach name,trg_top.lef $$(VIEWS_CORNERS:%=trg_top_%.lib),$$(VIEWS_DIR)/$(1)/$$(name)) views/$(1)/
+endef
 
-# The committed copies under views/ change only here, so that the rebuilt check compares them with a fresh build.
-$(addprefix update-views-,$(VIEWS_LEVELS)):
-	@test -f build/views/$(@:update-views-%=%)/trg_top.lef || { echo "$@: run make $(@:update-%=%) first"; exit 1; }
-	@mkdir -p views/$(@:update-views-%=%)
-	cp $(foreach name,trg_top.lef $(VIEWS_CORNERS:%=trg_top_%.lib),build/views/$(@:update-views-%=%)/$(name)) \
-		views/$(@:update-views-%=%)/
+.PHONY: views check-views
+$(eval $(call views_add,trg,$$(RESULTS),$$(KIT_RULES),final))
+$(eval $(call views_add,trg_eco,$$(ECO_RESULTS),$$(ECO_RULES),eco))
+$(eval $(call views_add,trg_eco2,$$(ECO2_RESULTS),$$(ECO_RULES),eco2))

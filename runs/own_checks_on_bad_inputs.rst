@@ -97,3 +97,28 @@ status. The bad inputs were made by short scripts that are not kept.
      - an SDC port name that matches nothing, an input without a delay,
        overlapping macros
      - the flow stopped at global placement each time
+
+Liberty views against flat timing
+---------------------------------
+
+``scripts/check_views.tcl`` was run by ``make check-views-trg
+CHECK_VIEWS_FROM=build/views_h/bad CHECK_VIEWS_DIR=build/views_h/check_bad``
+on a copy of the new ``trg`` views with three faults: in the slow view the
+``trig_out`` rising clock-to-output table lowered by 50 ps and the hold arc of
+``smp_valid`` deleted, the typical view missing, and the fast view cut off
+halfway. The check failed at every corner, and make stopped with exit 2:
+
+.. code-block:: text
+
+   views slow clock_to_output   FAIL  worst +50.0 ps at trig_out clock_to_output rise (view 2.5643, flat 2.6143 ns)
+   views slow match             FAIL  smp_valid hold rise against clk_smp rise, not in the view
+   views slow match             FAIL  smp_valid hold fall against clk_smp rise, not in the view
+   views slow                   FAIL  1255 arcs of trg_top_slow.lib against flat timing, tolerance 1.0 ps
+   views typ                    FAIL  cannot read build/views_h/bad/trg/trg_top_typ.lib
+   views fast                   FAIL  cannot parse build/views_h/bad/trg/trg_top_fast.lib: line 3850: cannot read 'index_1("0.00100,  0.04680,  0.07800,  0.12960,  0.21600,  0.36'
+   check-views-trg: FAIL for build/views_h/bad/trg
+
+The views of release 1.0 are a bad input too. ``make check-views-trg`` on
+them failed at every corner, with the slow view optimistic by up to 136.0 ps
+of clock-to-output (``scan_out[15]``), 245.9 ps of setup (``rd_ready``) and
+132.7 ps of hold (``scan_in[13]``).
