@@ -29,3 +29,11 @@ rcx = "$rules"
 start = "$start/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the top level has placed the outline and the pins of trg_eco, on whose routed database the change is made"
+
+[[rebuilt]]
+committed = "views/trg_eco2/trg_top.lef"
+built = "build/views/trg_eco2/trg_top.lef"
+
+[[rebuilt]]
+committed = "views/trg_eco2/trg_top_*.lib"
+built = "build/views/trg_eco2/trg_top_*.lib"
