@@ -39,3 +39,24 @@ trg_eco,setup_slack_ns,0.31993
 trg_eco,synth_cells,28304
 trg_eco,timed_endpoints,41051
 trg_eco,wire_length_um,2.2984e+06
+trg_eco2,bench_activity_end_ns,50334
+trg_eco2,bench_activity_start_ns,26208
+trg_eco2,bench_cycles,2895
+trg_eco2,bench_drain_cycles,2048
+trg_eco2,bench_first_beat_cycles,16
+trg_eco2,bench_samples_per_cycle,16
+trg_eco2,bench_trig_low_cycles,16
+trg_eco2,bench_trigger_latency_cycles,8
+trg_eco2,cell_area_um2,788707
+trg_eco2,core_area_um2,2.54888e+06
+trg_eco2,die_area_um2,2.67138e+06
+trg_eco2,excepted_endpoints,194
+trg_eco2,exceptions,12
+trg_eco2,hold_slack_ns,0.019357
+trg_eco2,max_delays_ns,8.333
+trg_eco2,period_ns,8.333
+trg_eco2,power_mw,73.4407
+trg_eco2,setup_slack_ns,0.31732
+trg_eco2,synth_cells,28446
+trg_eco2,timed_endpoints,41123
+trg_eco2,wire_length_um,2.31024e+06
