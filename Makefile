@@ -214,7 +214,7 @@ check-xprop:
 check-floorplan: eco-kit
 	@mkdir -p $(CHECK_DIR)
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(abspath $(CHECK_ODB)) \
-		BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
+		BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt $(if $(CHECK_ECO_FLOPS),ECO_FLOPS="$(CHECK_ECO_FLOPS)") \
 		>$(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
 	grep -E '^[^ ].{27} (PASS|FAIL|INFO)  |^check_floorplan' $(CHECK_DIR)/floorplan.log; exit $$status
 
@@ -243,6 +243,7 @@ signoff:
 		CHECK_DIR=build/checks_eco || status=1; \
 	$(MAKE) checks CHECK_ODB=$(ECO2_RESULTS)/6_final.odb CHECK_PARASITICS=build/signoff/trg_eco2/parasitics \
 		CHECK_DIR=build/checks_eco2 CHECK_RTL_FILES="$(ECO2_FILES)" CHECK_LISTED_SINKS="$(ECO2_NEW_SINKS)" \
+		CHECK_ECO_FLOPS="$(ECO2_NEW_SINKS)" \
 		|| status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status

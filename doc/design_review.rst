@@ -291,8 +291,8 @@ the requirements, the plan and the released interface.
        net, never on a tap or trunk net. Each new sink must arrive inside the
        existing window.
      - own clock check on the trg_eco2 database (insertion and skew at both
-       corners in both modes, new sinks listed), signoff slack (hold at the
-       fast corner) and signoff routing
+       corners in both modes, the twelve new sinks listed inside the window,
+       run 08), signoff slack (hold at the fast corner) and signoff routing
    * - E2
      - Written like ``POST_COUNT``, the width register and its working copy
        sit behind clock gates, so their D inputs in the new netlist are bare
@@ -304,8 +304,9 @@ the requirements, the plan and the released interface.
      - The new registers are plain enable flops, so that each enable is inside
        the copied cone, and the ECO accepts only ungated leaves.
      - signoff equiv of the trg_eco2 netlist against the patched RTL's
-       netlist, bench run (``POST_COUNT`` and ``TRIG_WIDTH`` written in turn,
-       each pulse measured)
+       netlist (run 08), bench run test=postcount on the patched copy
+       (``POST_COUNT`` and ``TRIG_WIDTH`` written in turn, each pulse
+       measured)
    * - E3
      - A pulse restarted by a new trigger cannot happen. After ABORT, ARM
        with FORCE reaches the sequencer at least 11 cycles later and the
@@ -313,8 +314,9 @@ the requirements, the plan and the released interface.
        has ended.
      - minor
      - The interface states the minimum low time between pulses instead.
-     - bench run (W = 16, fastest ABORT, ARM and FORCE, two separate pulses
-       and the low time measured)
+     - bench run test=commands on the patched copy (W = 16, fastest ABORT,
+       ARM and FORCE, two separate pulses, every low time checked against
+       18 - W and printed as FIGURE trig_low_cycles)
    * - E4
      - The released bench expects ERROR at 0x030, its random unmapped probes
        start there, and the model treats it as unmapped.
@@ -328,12 +330,13 @@ the requirements, the plan and the released interface.
      - minor
      - A buffer beside each SRAM pin concerned, with the other loads left on
        the flop's net. The buffers count in the change.
-     - signoff electrical and slack figures before and after, in the run
-       record of trg_eco2
+     - signoff electrical and slack figures before and after (run 08: worst
+       SRAM input slew 0.594 to 0.542 ns at the slow corner, setup +0.320 to
+       +0.317 ns)
    * - E6
      - A configuration that takes the RTL and bench from the base's design
        file runs the old bench on the new netlist and compares it with the
        old RTL.
      - minor
      - trg_eco2 has its own design file listing the patched RTL and bench.
-     - signoff bench, gatesim, rtl and equiv on trg_eco2
+     - signoff bench, gatesim, rtl and equiv on trg_eco2 (run 08)

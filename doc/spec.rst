@@ -921,6 +921,117 @@ the parasitic rules with the raised capacitance from the installed kit into the
 build folder. It replaces any banned instance, repairs timing, reroutes
 incrementally, and keeps the outline, pins and macro placement as frozen.
 
+Functional ECO 2: trigger pulse width
+-------------------------------------
+
+The timing block that receives ``trig_out`` lies on the far side of the die
+on a clock of its own, and a pulse of one ``clk_smp`` cycle (8.3 ns) can fall
+between two of its edges. Level ``trg_eco2`` makes the pulse width
+programmable (``TRIG_WIDTH``, *Mariazell-TRG interface*, section Trigger
+output). It is a functional ECO on the routed database of ``trg_eco``, which
+the chip is built with, under the updated kit. ``trg`` and ``trg_eco`` keep
+their RTL, scripts and databases.
+
+The width register, its working copy and a 4-bit down counter sit in
+``trg_readout`` beside the ``trig_out`` register at the east edge. The working
+copy loads on ``span_restart``, the sequencer's registered copy of an
+accepted ARM, one cycle after the ARM takes effect and at least six cycles
+before the first trigger that the arming allows, so the sequencer itself is
+not changed. The bridge's address decode maps 0x030, and the read-back joins
+the OR of the configuration read data, which the bridge captures in its
+settle step. All new registers are plain enable flops, because a cone copy
+cannot build a new clock gate: its enable would stay behind on the gate, and
+the register would hang on a free-running leaf.
+
+The RTL, model and bench change is kept as two patches in ``eco/`` that
+``make eco2-src`` applies to a copy of ``rtl/``, ``model/`` and ``tb/`` in the
+build folder. ``make eco2`` then runs these stages, each again only when the
+digest of its inputs changes:
+
+#. Synthesis of the patched copy with the base's script and settings. The
+   flow's dont-use list already holds every cell that the updated kit bans,
+   which the make target checks.
+#. ``eco/eco2_cones.py`` matches the registers of the base's and the new
+   netlist by name, or by output net where synthesis left a flop unnamed, and
+   proves with Yosys which next-state functions differ. It fails on a change
+   outside ``u_readout`` and ``u_ahb``.
+#. ``eco/eco2_patch.tcl`` copies the fan-in cones of the changed and new
+   registers from the new netlist into the ``trg_eco`` database, with the
+   cones' inputs joined to the database's own register outputs and port
+   buffers, moves each changed register's D pin to its copy and removes the
+   gates that drive nothing any more. The new flops become scan flops,
+   stitched into the nearest chain, and take ungated leaf nets of the east
+   register tree with spare fanout (finding E1). New cells are placed at the
+   mean of their pins and legalized with every other cell locked.
+#. ``eco/eco2_margins.tcl`` takes back the thin margins of ``trg_eco``. A
+   ``sg13g2_buf_2`` goes beside each SRAM input pin whose slow-corner slew is
+   within 5% of the macro's limit, with the net's other loads left on the
+   launch flop's net, and before each endpoint with less than 10 ps of hold
+   slack at either corner in either mode.
+#. ``eco/eco2_route.tcl`` routes the changed nets incrementally with the
+   trunk's non-default-rule nets held, as the kit-update ECO does, and
+   ``eco/eco_finish.tcl`` fills, checks for open nets and writes the database,
+   followed by the flow's final report and GDS.
+#. An after-report extracts with the updated rules, times both modes, runs
+   the clock check and lists each new sink's arrival, and
+   ``eco/count_changes.tcl`` counts the change against ``trg_eco``.
+
+The change found by the proof is eleven registers (``u_ahb.bus_state[4:1]``,
+``hresp``, ``request``, ``hold_rdata[3:0]`` and ``u_readout.trig_out``) and
+twelve new ones. Their cones came to 122 cells, and 64 gates of the old cones
+were removed. With the twelve flops, two buffers where a cone input's net was
+already at a fanout of 8, three margin buffers and one antenna diode, the
+change against ``trg_eco`` is 140 added and 64 removed of 35,204 cells
+(0.58%, run 08). The plan expected under 0.5%. The difference is the read
+data, because each of the four captured bits is an OR of about 20 registers
+that the copy duplicates in full.
+
+.. list-table:: Functional ECO 2, run 08 against run 06
+   :header-rows: 1
+
+   * - figure
+     - ``trg_eco``
+     - ``trg_eco2``
+   * - worst setup slack, slow
+     - +0.320 ns
+     - +0.317 ns
+   * - worst hold slack, fast
+     - +0.003 ns
+     - +0.019 ns
+   * - worst SRAM input slew, slow (limit 0.5952 ns)
+     - 0.594 ns
+     - 0.542 ns
+   * - clk_smp insertion, slow / fast
+     - 2.322 / 0.957 ns
+     - 2.307 / 0.952 ns
+   * - clk_smp skew, slow / fast
+     - 0.553 / 0.211 ns
+     - 0.535 / 0.204 ns
+   * - new sinks, slow / fast
+     -
+     - 1.849 to 2.032 / 0.797 to 0.868 ns
+   * - cell area
+     - 787,377 um2
+     - 788,707 um2
+   * - power on the workload
+     - 73.4 mW
+     - 73.4 mW
+   * - changed cells
+     - 1 of 35,204
+     - 204 of 35,204 against ``trg_eco``
+
+The patched bench checks every pulse's rise at c + 8, its width and the low
+time before it, in the released twelve runs. On the patched copy it covers
+99.0% of the lines and 98.7% of the branches, and the mutant check catches 30
+of 30 and 16 of 20 control mutants (27 and 19 with seed 7). The survivors are
+the released ones described under Verification, and none lies in the new
+logic.
+
+The new flops are in scan chain 13 at positions 21 to 32, which adds 310 um of
+scan wire and makes the chain 562 flops long. They hang on five ungated leaf
+nets of the east register tree, none above a fanout of 8 afterwards, and no
+leaf buffer had to be cloned.
+
 Sizing parameter NUM_TERMS
 --------------------------
 

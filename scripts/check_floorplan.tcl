@@ -292,6 +292,7 @@ set data_ports {
 set chain_clock {0 {hclk rise} 1 {clk_smp fall}}
 set chained [dict create]
 set lengths {}
+set eco_added [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
   set item "scan chain $chain"
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -366,7 +367,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set first_stage 1
   }
 
-  lappend lengths [llength $order]
+  # flops that a functional ECO stitched in are counted apart, so that the balance of the flow's chains is still
+  # held to its bound while the ECO's own additions are listed
+  set added 0
+  if {[info exists ::env(ECO_FLOPS)]} {
+    foreach inst $order {
+      foreach pattern $::env(ECO_FLOPS) {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+          incr added
+          dict incr eco_added $chain
+          break
+        }
+      }
+    }
+  }
+  lappend lengths [expr {[llength $order] - $added}]
   result $item [expr {$clocks eq [list $expected] && !$first_stage && [llength $order] > 0}] \
     "[llength $order] flops, [join $clocks {, }], ends on [string map {\\ {}} $last_name][expr {$first_stage ? " (synchroniser first stage)" : ""}]"
 }
@@ -374,7 +389,15 @@ result "scan chain count" [expr {[llength $lengths] == 16}] "[llength $lengths] 
 set balanced [lrange $lengths 2 end]
 if {[llength $balanced] > 0} {
   set spread [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced]}]
-  result "scan chain balance" [expr {$spread <= 2}] "chains 2 to 15 differ by $spread flops"
+  set note ""
+  if {[info exists ::env(ECO_FLOPS)]} {
+    set total [tcl::mathop::+ 0 {*}[dict values $eco_added]]
+    set note ", without the $total ECO flops ([join [lmap {chain count} $eco_added {string cat "chain $chain: $count"}] {, }])"
+    if {$total == 0} {
+      result "scan chain ECO flops" 0 "no chained flop matches $::env(ECO_FLOPS)"
+    }
+  }
+  result "scan chain balance" [expr {$spread <= 2}] "chains 2 to 15 differ by $spread flops$note"
 }
 
 set unchained {}

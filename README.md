@@ -3,93 +3,115 @@
 Mariazell-TRG is the trigger matrix and pre-trigger history buffer of a 16-channel transient recorder. It takes
 sixteen 12-bit ADC channels at 120 MHz, detects six events on each, combines them with an external trigger into one
 trigger, and keeps the last 512 samples of every channel in eight SRAM ring buffers that drain on a 64-bit stream.
-It is one flat block on IHP SG13G2 with about 35,000 standard cells, delivered at two levels: the base `trg`, and
+It is one flat block on IHP SG13G2 with about 35,000 standard cells, delivered at three levels: the base `trg`;
 `trg_eco`, the base's routed database after the kit update (delay cells and the drive-1 buffer banned, Metal1 to
-Metal5 capacitance raised by 12%) taken as an ECO.
+Metal5 capacitance raised by 12%) taken as an ECO; and `trg_eco2`, a functional ECO on that database that makes the
+`trig_out` pulse 1 to 16 cycles wide (register `TRIG_WIDTH`) and takes back its thinnest margins. The chip is built
+with `trg_eco2`.
 
 The ports and registers are specified in `doc/interface.rst`, the implementation in `doc/spec.rst`, the design
 review in `doc/design_review.rst`, and what chip integration receives in `doc/integration.rst`.
 
-![Layout of the trg block, run 05](runs/layout.png)
+![Layout of the trg_eco2 block, run 08](runs/layout_trg_eco2.png)
 
 ## Targets
 
 At the slow corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner. The base column comes from
-run 05 (database built from commit 533d63b, which release 1.0 rebuilds unchanged), the ECO column from run 06
-(`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24), both read by the full sign-off runs and the own
-checks on sign-off's extraction. The ECO level is extracted with the updated rules.
+run 05 (database built from commit 533d63b, which both releases rebuild unchanged), the kit-update column from
+run 06 (`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24) and the pulse-width column from run 08
+(`runs/r08_pulse_width_eco.rst`, scripts of commit 5e1f2a3), each read by its full sign-off run and the own checks
+on sign-off's extraction. Both ECO levels are extracted with the updated rules.
 
-| target | limit | base `trg` (run 05) | ECO `trg_eco` (run 06) | source |
-| --- | --- | --- | --- | --- |
-| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met in func and shift at every corner | signoff slack |
-| worst setup slack | 0 | +0.460 ns | +0.320 ns | signoff slack |
-| worst hold slack | 0 | +0.004 ns | +0.003 ns | signoff slack |
-| clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | signoff sdc |
-| input and output delays | as specified per port | met | met | signoff slack and sdc |
-| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 ns slow, 0.957 ns fast | scripts/clock_latency.tcl |
-| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 ns slow, 0.211 ns fast | scripts/clock_latency.tcl |
-| trigger latency | at most 9 cycles | 8 cycles | 8 cycles | testbench, every run |
-| freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | signoff slack |
-| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% (696 sg13g2_buf_2) | scripts/hold_buffers.tcl |
-| banned cells | none after the kit update | 0 | 0 | scripts/count_banned.tcl |
-| static IR drop | 3% per rail | 0.07% | 0.07% | signoff ir |
-| throughput | 16 samples per clk_smp cycle | 16 | 16 | testbench, workload run |
-| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | eco/count_changes.tcl |
+| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | source |
+| --- | --- | --- | --- | --- | --- |
+| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | signoff slack |
+| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | signoff slack |
+| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | signoff slack |
+| clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | in the SDC | signoff sdc |
+| input and output delays | as specified per port | met | met | met | signoff slack and sdc |
+| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | scripts/clock_latency.tcl |
+| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | scripts/clock_latency.tcl |
+| trigger latency | at most 9 cycles | 8 cycles | 8 cycles | 8 cycles | testbench, every run |
+| freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | signoff slack |
+| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | scripts/hold_buffers.tcl |
+| banned cells | none after the kit update | 0 | 0 | 0 | scripts/count_banned.tcl |
+| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | signoff ir |
+| throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | testbench, workload run |
+| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | 204 of 35,204 against `trg_eco` (0.58%) | eco/count_changes.tcl |
+| `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | testbench |
+| SRAM input slew | macro limit (5% under for `trg_eco2`) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | signoff electrical |
 
-Size and cost: 35,204 placed standard cells (787,375 um2 at the base) with NUM_TERMS 6, die 2054.40 x 1300.32 um
-(2.671 mm2) at both levels. Power on the workload is 72.5 mW at the base and 73.4 mW after the ECO (run 06). The
-rise comes from the 12% more wire capacitance; the cell area grew by 1.8 um2, the difference between the two flop
-sizes.
+Size and cost: 35,204 placed standard cells at the base (787,375 um2) with NUM_TERMS 6, die 2054.40 x 1300.32 um
+(2.671 mm2) at every level. Power on the workload is 72.5 mW at the base and 73.4 mW at both ECO levels. The
+kit-update ECO added 1.8 um2 of cell area (one resized flop). The pulse-width ECO added 140 cells and removed 64,
+for 1,330 um2 more (787,377 to 788,707 um2) and 0.08 mW (73.36 to 73.44 mW in sign-off's power check).
 
 ## Status
 
-Release 1.0 is commit ec5ea24. From a fresh clone of it with an empty build folder,
-`make signoff RELEASE=1` rebuilt both levels in 54 minutes and gave SIGNOFF PASS with the release bars for `trg`
-(31 checks passed) and `trg_eco` (32 passed, frozen and record included), and every own check passed on both
-databases (`runs/r07_release_1_0.rst`). The rebuilt databases equal those of runs 05 and 06. The ECO changed one
-instance: the driver of the one capacitance miss (317 fF against 300 fF) was resized, and the outline, pins, pin
-order and macros are unchanged (sign-off's frozen check and `eco/count_changes.tcl`). Nothing stands in
-`signoff/pending`. The block is flat, so flat timing across a hierarchy has nothing to cover.
+Release 1.0 is commit ec5ea24, recorded in `runs/r07_release_1_0.rst`: `trg` and `trg_eco` signed off with the
+release bars from a clean checkout.
+
+`trg_eco2` gave SIGNOFF PASS (31 checks) in run 08, and every own check passed on its database. The proof in
+`eco/eco2_cones.py` found eleven changed registers in the bridge and the readout and twelve new ones, whose fan-in
+cones were copied from the patched netlist into the `trg_eco` database. The new flops are scan flops in chain 13 and
+hang on ungated east leaf nets, each new sink inside the window of the others. Sign-off's frozen check holds the
+outline, pins and pin order of `trg_eco`. Nothing stands in `signoff/pending`. The block is flat, so flat timing
+across a hierarchy has nothing to cover.
 
 Known weaknesses:
 
-- Four mutants of sign-off's default draw survive the testbench while both bars are met, and four more of a
-  review draw (seed 7). The specification's Verification section gives for each why no port can see it: two
-  power-saving clock-gate enables in `trg_ring`, two pipeline valid flops that load a cleared register in the
+- Four mutants of sign-off's default draw survive the testbench while both bars are met, at every level, and four
+  more of a review draw (seed 7). The specification's Verification section gives for each why no port can see it:
+  two power-saving clock-gate enables in `trg_ring`, two pipeline valid flops that load a cleared register in the
   first clock of every reset, the second flop of the bridge's acknowledge synchronizer, the read strobe `cfg_read`,
   an early request of the bridge, and a lane's `span_fill`.
-- Thin margins on the ECO database (run 06, sign-off extraction with the updated rules): hold +0.003 ns from
-  `scan_in[15]` into the first flop of chain 15 at the fast corner in both modes; clk_smp skew 0.553 ns at the slow
-  corner (0.047 ns left); the worst SRAM data-input slew 0.594 ns against the macro's 0.5952 ns. The clock-tree
-  hook's own skew estimate was 0.14 ns optimistic against extraction in run 04, so only extracted figures are quoted.
-- A router started on the routed base reads the clock trunk's non-default-rule wires as too close to themselves and
-  rips them up; the ECO takes the rule off those six nets while it routes (run 06). The ECO stops with an error if
+- The pulse-width ECO changed 0.58% of the cells against the plan's expectation of under 0.5% (the limit is 10%),
+  because each of the four read-back bits of the bridge is an OR of about 20 registers that the cone copy duplicates
+  in full.
+- Margins on `trg_eco2` (run 08): clk_smp skew 0.535 ns at the slow corner (0.065 ns left); the lowest hold slack,
+  +0.019 ns, is the shift-mode path of `rst_smp_n` into the reset synchronizer, which no ECO touched. The SRAM input
+  slews are at least 8.9% under the macro's limit. On `trg_eco` the thin margins of release 1.0 remain (hold
+  +0.003 ns, SRAM input slew 0.594 ns against 0.5952 ns), since its database does not change.
+- The low time between two pulses is derived as at least 18 - W cycles for any `hclk`; the bench runs `hclk` at
+  50 MHz only and measures 16 cycles at W = 16, so the derived bound itself is not reached in simulation.
+- The Liberty views carry the late (derated) clock-to-output only; for hold on paths from the block's outputs the top
+  must apply `set_timing_derate -early -cell_delay 0.90` to the block instance (`doc/integration.rst`). The view
+  generator and `scripts/check_views.tcl` share the flat-timing code in `scripts/port_arcs.tcl`, so an error there
+  would not be caught by the check; it was compared with `report_checks` and with `write_timing_model` without
+  derates.
+- A router started on a routed database reads the clock trunk's non-default-rule wires as too close to themselves
+  and rips them up; both ECOs take the rule off those six nets while they route. Each ECO stops with an error if
   routing leaves any net open; no automatic reroute is attempted.
 - The SRAM macros are black boxes in DRC and LVS; density rules were not checked.
 
 ## Building and testing
 
-`make ci` is the test command. It runs `signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants` and
-the lock check of `trg_eco`, the flow through global placement (which stops on an unconstrained endpoint, an
-unmatched constraint, an illegal macro or a broken supply), `signoff run --early` of both levels on the placed
-database, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. The
+`make ci` is the test command. It runs `signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants`, the
+lock check of `trg_eco`, the patched copy's lock, design and bench checks (`signoff/trg_eco2.toml`), the flow through
+global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or a broken
+supply), `signoff run --early` of `trg` and `trg_eco` on the placed database and of `trg_eco2` on its synthesized
+netlist, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. The
 build folder `build/` can be a link to a cache.
 
 `make final` builds the base to GDS. `make eco` derives the updated kit (`eco/kit_update.py`: banned cells found in
 the installed Liberty, extraction rules and layer RC with Metal1 to Metal5 capacitance x1.12), reports what the
 unchanged base misses under it, runs the ECO on the base's routed database, and reports and counts again.
-`make views` writes the hand-off views of both levels to `build/views/trg` and `build/views/trg_eco` (GDS, LEF,
-Liberty and SPEF per corner, netlist, SDC of each mode); the LEF and Liberty files are committed under `views/` and
-held to the build by sign-off's rebuilt check. `make signoff` rebuilds both levels from a clean build, runs the
-sign-off command on each level and then the project's own checks (`make checks`) on each database: clock insertion
-delay and skew at every corner and mode, hold-buffer area and banned cells, a scan shift simulation through all 16
-chains, a four-state reset simulation, and the floorplan check. `make signoff RELEASE=1` runs sign-off with
-`--release`.
+`make eco2` copies `rtl/`, `model/` and `tb/` to `build/eco2/src` and applies the patches in `eco/`, synthesizes the
+copy, and runs the pulse-width ECO on the `trg_eco` database: cone copy, scan and clock (`eco/eco2_patch.tcl`),
+margins (`eco/eco2_margins.tcl`), incremental route, fill and GDS, then an after-report with the new sinks and the
+change count. `make views` writes the hand-off views of every level to `build/views/LEVEL` (GDS, LEF, Liberty and
+SPEF per corner, netlist, SDC of each mode); the LEF and Liberty files are committed under `views/` and held to
+the build by sign-off's rebuilt check, and `make check-views` compares every port arc of the committed Liberty
+views with flat timing of each level's database. `make signoff` rebuilds all three levels from a clean build, runs
+the sign-off command on each level and then the project's own checks (`make checks`) on each database: clock
+insertion delay and skew at every corner and mode (with the new sinks of `trg_eco2` listed), hold-buffer area and
+banned cells, a scan shift simulation through all 16 chains, a four-state reset simulation, and the floorplan check,
+and finally `make check-views`. `make signoff RELEASE=1` runs sign-off with `--release`.
 
 ## Tools
 
-- `signoff`, the installed sign-off command. Only its verdict SIGNOFF PASS, at the base level `trg` and the ECO level
-  `trg_eco`, counts as signed off. The project writes no copy of its checks.
+- `signoff`, the installed sign-off command. Only its verdict SIGNOFF PASS, at each of the levels `trg`, `trg_eco`
+  and `trg_eco2`, counts as signed off. The project writes no copy of its checks.
 - OpenROAD-flow-scripts, with the project's own Tcl hooks in `flow/` and the ECO in `eco/`.
 - Yosys, with its built-in slang frontend.
 - Verilator and Icarus Verilog.
