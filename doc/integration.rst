@@ -9,13 +9,25 @@ AHB-Lite slave on its north edge. Its behaviour at the ports is specified in
 *Mariazell-TRG interface* and its implementation in *Mariazell-TRG
 implementation specification*.
 
-The block comes at two levels. ``trg`` is the base, signed off on the database
-of run 05, which was built from commit 533d63b. ``trg_eco`` is the kit-update
-ECO taken on that routed database. It bans the delay cells and
+The block comes at three levels. ``trg`` is the base, signed off on the
+database of run 05, which was built from commit 533d63b. ``trg_eco`` is the
+kit-update ECO taken on that routed database. It bans the delay cells and
 ``sg13g2_buf_1``, raises the wire capacitance of Metal1 to Metal5 by 12%, and
-keeps the outline, the pins, their order and the macro placement of the base.
-The chip is built with ``trg_eco``, which signed off in run 06. Every figure
-below names its run.
+keeps the outline, the pins, their order and the macro placement of the base
+(run 06). ``trg_eco2`` is a functional ECO on the routed ``trg_eco`` database
+that adds the ``TRIG_WIDTH`` register, so that ``trig_out`` is high for 1 to
+16 cycles, and takes back the thinnest margins of ``trg_eco``. It keeps the
+outline, the pins and their order, and the macros stay where they are. The
+chip is built with ``trg_eco2``, which signed off in run 08. Every figure
+below names its run, and figures of run 08 are those of ``trg_eco2``.
+
+The receiver of ``trig_out`` on the far side of the die runs on a clock of its
+own. With ``trg_eco2`` the pulse is W = ``TRIG_WIDTH`` + 1 cycles of
+``clk_smp`` (8.333 ns each), so software chooses W to span at least one period
+of the receiving clock plus its synchronizer's setup and hold. Two pulses rise
+at least 18 cycles apart, so the receiver sees at least 18 - W low cycles
+between them (*Mariazell-TRG interface*, section Trigger output). ``trg`` and
+``trg_eco`` give a pulse of one cycle.
 
 Outline and pins
 ----------------
@@ -149,24 +161,28 @@ that the port budgets count from.
      - mean at port registers
      - run
    * - slow, 1.08 V, 125 C
-     - 2.322 ns
-     - 0.553 ns
-     - 1.925 ns
-     - 06, ECO
+     - 2.307 ns
+     - 0.535 ns
+     - 1.920 ns
+     - 08
    * - typical, 1.20 V, 25 C
      - not measured
      - not measured
-     - 1.209 ns
-     - 06, ECO
+     - 1.207 ns
+     - 08
    * - fast, 1.32 V, -40 C
-     - 0.957 ns
-     - 0.211 ns
+     - 0.952 ns
+     - 0.204 ns
      - 0.809 ns
-     - 06, ECO
+     - 08
 
 The latest sink is a history register of lane 11 and the earliest the SRAM
-clock pin of ring 7 (run 06). The port registers are within 0.258 ns of the
-mean at the slow corner (317 registers, run 06). The base gave 2.242 ns and
+clock pin of ring 7 (run 08). The port registers are within 0.265 ns of the
+mean at the slow corner (317 registers, run 08). The twelve flops that
+``trg_eco2`` added arrive between 1.849 and 2.032 ns at the slow corner and
+between 0.797 and 0.868 ns at the fast one. ``trg_eco`` gave 2.322 ns and
+0.553 ns of skew at the slow corner, 0.957 and 0.211 ns at the fast corner,
+and a mean of 1.925 ns at the port registers (run 06). The base gave 2.242 ns and
 0.514 ns of skew at the slow corner and 0.929 and 0.198 ns at the fast corner
 (run 05). The
 starting point of the ECO, the base database extracted with the raised
@@ -277,14 +293,17 @@ clock gate then opens and ``rst_smp_n`` drives the ``clk_smp`` clears directly,
 so both resets must be held high for the whole shift. Chain 1 holds the
 registers that the block clocks through inverters, so it shifts on the falling
 edge of ``clk_smp``. The SRAMs see arbitrary accesses during shift and their
-contents are lost. A load of the longest chain takes 550 cycles, 22 us at
-25 MHz.
+contents are lost. A load of the longest chain takes 550 cycles at ``trg``
+and ``trg_eco`` and 562 cycles at ``trg_eco2`` (22.5 us at 25 MHz).
 
 The table gives the chains of run 05. The first flop is the one next to
-``scan_in``, and the names are those of the routed netlist. The ECO flow takes
-over the base's chain list, and the ECO changed no chain. The project's shift
-simulation passed every chain on the run 05 and run 06 netlists, with no wrong
-bit in 1,786 shifts.
+``scan_in``, and the names are those of the routed netlist. The kit-update ECO
+takes over the base's chain list and changed no chain. The pulse-width ECO
+put its twelve new flops into chain 13 at positions 21 to 32, between
+``g_ring[0].u_ring.read_data[29]`` and ``g_ring[4].u_ring.write_data[20]``,
+which makes that chain 562 flops long (``scan_chains.tsv`` beside the
+``trg_eco2`` database). The project's shift simulation passed every chain on
+the run 05, 06 and 08 netlists.
 
 .. list-table:: Scan chains (run 05)
    :header-rows: 1
@@ -405,14 +424,14 @@ chip, and the block draws no shape on it (run 05, floorplan check). The chip
 grid must reach the block from TopMetal2 with TopVia2 onto every TopMetal1
 strap, along its length. The block's static IR drop was computed with every
 TopMetal1 pin shape held at the ideal supply and came to 0.070% on ``VSS`` and
-0.068% on ``VDD`` (0.83 and 0.81 mV, run 06). A strap fed
+0.068% on ``VDD`` (0.84 and 0.81 mV, run 08, as in run 06). A strap fed
 only at its two ends would add about 2.1 mV at its middle (estimate,
 *Mariazell-TRG implementation specification*, section Power grid). The
 chip's drop to the straps adds to the block's own, so the block's figure comes
 out of whatever share of the rail budget the chip gives it. The kit's spacing
 rule for wide TopMetal2 lines (TM2.bR) applies to the chip's own straps over
 the block. The block draws 73.4 mW on the workload at the typical corner,
-about 61 mA at 1.2 V (run 06, an estimate as noted below).
+about 61 mA at 1.2 V (run 08, an estimate as noted below).
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline except a strip
 4.9 um high along the south edge, where the block has no shape. No chip wire
@@ -422,12 +441,12 @@ extracted without any. TopMetal2 is left free.
 Hand-off files
 --------------
 
-``make views`` writes the views of both levels into ``build/views/trg/`` and
-``build/views/trg_eco/``, from each level's final database
+``make views`` writes the views of every level into ``build/views/LEVEL/``,
+from each level's final database
 (``build/flow/results/ihp-sg13g2/trg/base/6_final.odb`` for ``trg``,
-``.../trg/eco/6_final.odb`` for ``trg_eco``). ``make update-views-trg`` and
-``make update-views-trg_eco`` copy the LEF and the three Liberty files into
-``views/trg/`` and ``views/trg_eco/`` for commit. The GDS, netlist and SPEF
+``.../trg/eco/6_final.odb`` for ``trg_eco`` and ``.../trg/eco2/6_final.odb``
+for ``trg_eco2``). ``make update-views-LEVEL`` copies the LEF and the three
+Liberty files into ``views/LEVEL/`` for commit. The GDS, netlist and SPEF
 stay in ``build/``, and the SDC of each mode is the committed constraint file
 of that mode.
 
@@ -458,10 +477,12 @@ of that mode.
      - as ``constraints/``
      - the two modes as the block was signed off
 
-``trg`` is extracted with the kit's rules and ``trg_eco`` with a copy whose
-Metal1 to Metal5 capacitance is raised by 12% (``build/eco/kit/rcx/``). The
-ECO also reports its count of changed instances against the frozen netlist in
-``build/eco/changes.rpt``.
+``trg`` is extracted with the kit's rules, and ``trg_eco`` and ``trg_eco2``
+with a copy whose Metal1 to Metal5 capacitance is raised by 12%
+(``build/eco/kit/rcx/``). Each ECO reports its count of changed instances, the
+kit-update ECO against the base in ``build/eco/changes.rpt`` and the
+pulse-width ECO against ``trg_eco`` in ``build/eco2/changes.rpt`` (140 added
+and 64 removed of 35,204, run 08).
 
 The Liberty views cover ``func`` only, so shift is timed with the netlist,
 SPEF and shift SDC. Both SDC files source the sign-off command's
@@ -522,7 +543,7 @@ derate accounts for up to 174 ps of clock-to-output, 223 ps of setup and
 128 ps of hold (``make views-trg``, which prints how far flat timing moved
 each kind), and the input drivers' slews for up to 63 ps of setup.
 
-``make check-views-trg`` and ``make check-views-trg_eco`` compare every
+``make check-views-LEVEL`` (``make check-views`` for every level) compares every
 clock-to-output, setup and hold arc of the committed views with flat timing of
 the level's database, extracted as above with the level's own rules, at each
 corner (``scripts/check_views.tcl``). The check fails where a view is faster
@@ -578,10 +599,17 @@ difference of each kind is positive where the view is optimistic.
      - +97.4
      - +55.3
      - +0.0
+   * - ``trg_eco2``
+     - slow, typical, fast
+     -
+     -
+     -
+     - +0.0
 
 The 1.0 figures are ``make check-views-LEVEL`` on the views of release 1.0
 (commit e5d59d0), and the new ones the same command on the views now
-committed. Each corner checks 1,257 arcs.
+committed (``trg_eco2`` was first written with the new generator). Each
+corner checks 1,257 arcs.
 
 A view has one clock-to-output table for each output, and it holds the late
 figure, so a hold check at the top from the block's outputs would use it as
@@ -602,7 +630,7 @@ block's SDC does.
 What the block does not check
 -----------------------------
 
-Sign-off of runs 05 and 06 passed every check that it ran. It left out the following,
+Sign-off of runs 05, 06 and 08 passed every check that it ran. It left out the following,
 and the chip must cover them at its level:
 
 - The SRAMs are black boxes in DRC and LVS. Only their edges and their layout

@@ -101,3 +101,21 @@ table.
      - 0
      - 787,375 / 787,377
      - r07_release_1_0.rst
+   * - 08a
+     - ECO 2, first full run: port input buffers swept
+     - +0.305 (sign-off, part)
+     - 0
+     - +0.019 (sign-off, part)
+     - 0
+     - 0
+     -
+     - r08_pulse_width_eco.rst
+   * - 08
+     - functional ECO 2 on run 06, GDS and full sign-off (updated kit)
+     - +0.317 (sign-off)
+     - 0
+     - +0.019 (sign-off)
+     - 0
+     - 0
+     - 788,707
+     - r08_pulse_width_eco.rst

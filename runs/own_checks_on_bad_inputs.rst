@@ -122,3 +122,42 @@ The views of release 1.0 are a bad input too. ``make check-views-trg`` on
 them failed at every corner, with the slow view optimistic by up to 136.0 ps
 of clock-to-output (``scan_out[15]``), 245.9 ps of setup (``rd_ready``) and
 132.7 ps of hold (``scan_in[13]``).
+
+Pulse-width ECO
+---------------
+
+Each own script that the pulse-width ECO added, or that it made read a new
+input, was seen to fail once on a bad input, with a non-zero exit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - result
+   * - eco/eco2_cones.py
+     - the base's synthesized netlist given as the new one
+     - "no register differs", exit 1
+   * - eco/eco2_sinks.tcl
+     - the ``trg_eco`` database, which has none of the new flops
+     - "0 of 12 new registers found", exit 1
+   * - eco/eco2_margins.tcl
+     - an empty shift SDC variable, a missing parasitics folder, an empty
+       dont-use file
+     - FLW-0921, FLW-0922, FLW-0923, no database written
+   * - eco/eco2_route.tcl
+     - a start database that cannot be read
+     - FLW-0942
+   * - scripts/clock_latency.tcl with LISTED_SINKS
+     - ``u_readout.width_setting*`` on the ``trg_eco`` database
+     - "no clk_smp sink matches the listed u_readout.width_setting*", exit 1
+   * - scripts/check_floorplan.tcl with ECO_FLOPS
+     - ``u_readout.nothing*`` on the ``trg_eco2`` database
+     - "no chained flop matches", and the balance failed at 13 flops, exit 2
+   * - scripts/check_floorplan.tcl without ECO_FLOPS
+     - the ``trg_eco2`` database
+     - "chains 2 to 15 differ by 13 flops", exit 2
+
+The branches of eco/eco2_patch.tcl that clone a leaf buffer, and those of
+eco/eco2_route.tcl that stop on a changed trunk net or an unrouted net, were
+not reached, because no case needed them, and were not forced.

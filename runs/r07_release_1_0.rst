@@ -126,6 +126,13 @@ slow corner (negative because the clock reaches the capture registers about
 flat timing at the slow corner, because the model leaves out the wire
 resistance between the output buffer and the port.
 
+That cause was not shown at the time, and it was wrong. The views of this
+release leave out sign-off's 5% OCV derate and the slews of the port drivers,
+and are optimistic on every arc at every corner, while the wire to the port
+makes the model 44 ps pessimistic. The views were regenerated with both and
+are held to flat timing by an own check since release 1.1
+(*Mariazell-TRG integration notes*, section Accuracy of the Liberty views).
+
 Mutants with another seed
 -------------------------
 
