@@ -63,7 +63,10 @@ Edits
 resized 0, moved 0 of 35,204 standard cells (0.58%). The plan expected under
 0.5%. Most of the difference is the four read-data cones, each an OR of about
 20 registers, which a cone copy duplicates in full and whose old copies are
-then swept. All eight macros are where run 06 has them.
+then swept. All eight macros are where run 06 has them. Sign-off's frozen
+figures are 139 added, 64 removed, none resized or moved and 424 nets
+rerouted. The own count has one more added cell, which equals the antenna
+diode; sign-off's counting rule for diodes was not looked up.
 
 The new flops hang on five ungated leaf nets of the east register tree, none
 of which exceeds the kit's fanout of 8 afterwards:

@@ -37,7 +37,7 @@ on sign-off's extraction. Both ECO levels are extracted with the updated rules.
 | banned cells | none after the kit update | 0 | 0 | 0 | scripts/count_banned.tcl |
 | static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | signoff ir |
 | throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | testbench, workload run |
-| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | 204 of 35,204 against `trg_eco` (0.58%) | eco/count_changes.tcl |
+| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | eco/count_changes.tcl |
 | `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | testbench |
 | SRAM input slew | macro limit (5% under for `trg_eco2`) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | signoff electrical |
 
