@@ -119,3 +119,12 @@ table.
      - 0
      - 788,707
      - r08_pulse_width_eco.rst
+   * - 09
+     - release 1.1, three levels from a clean checkout
+     - +0.460 / +0.320 / +0.317 (sign-off)
+     - 0
+     - +0.004 / +0.003 / +0.019 (sign-off)
+     - 0
+     - 0
+     - 787,375 / 787,377 / 788,707
+     - r09_release_1_1.rst

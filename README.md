@@ -48,8 +48,12 @@ for 1,330 um2 more (787,377 to 788,707 um2) and 0.08 mW (73.36 to 73.44 mW in si
 
 ## Status
 
-Release 1.0 is commit ec5ea24, recorded in `runs/r07_release_1_0.rst`: `trg` and `trg_eco` signed off with the
-release bars from a clean checkout.
+Release 1.1 is commit ae9d008. From a fresh clone of it with an empty build folder, `make signoff RELEASE=1`
+rebuilt all three levels in 83 minutes and gave SIGNOFF PASS with the release bars for `trg` (30 checks passed),
+`trg_eco` (31) and `trg_eco2` (31), and every own check and the views check passed on every database
+(`runs/r09_release_1_1.rst`). The rebuilt databases equal those of runs 05, 06 and 08. The clone had no copy of the
+locked limits beside it, so sign-off's lock check was not applicable there; it passed on the same limits in the
+working checkout and in CI. Release 1.0 is commit ec5ea24 (`runs/r07_release_1_0.rst`).
 
 `trg_eco2` gave SIGNOFF PASS (31 checks) in run 08, and every own check passed on its database. The proof in
 `eco/eco2_cones.py` found eleven changed registers in the bridge and the readout and twelve new ones, whose fan-in
