@@ -26,7 +26,7 @@ if {[regexp -line {^\s*set_driving_cell} $sdc]} {
 # set to flat timing in a session like this one, so anything above rounding is a real difference.
 set tolerance_ps 1.0
 # Hold at the top from the block's outputs uses the same clock-to-output tables as setup, so the top must derate
-# them early by this factor on the block's instance (integration notes, section Hand-off files).
+# them early by this factor on the block's instance (integration notes, section Accuracy of the Liberty views).
 set early_derate 0.90
 
 # liberty view, one statement per line as write_timing_model writes it
