@@ -445,7 +445,7 @@ Hand-off files
 from each level's final database
 (``build/flow/results/ihp-sg13g2/trg/base/6_final.odb`` for ``trg``,
 ``.../trg/eco/6_final.odb`` for ``trg_eco`` and ``.../trg/eco2/6_final.odb``
-for ``trg_eco2``). ``make update-views-LEVEL`` copies the LEF and the three
+for ``trg_eco2``). ``make update-views-LEVEL`` copies the LEF and the six
 Liberty files into ``views/LEVEL/`` for commit. The GDS, netlist and SPEF
 stay in ``build/``, and the SDC of each mode is the committed constraint file
 of that mode.
@@ -462,8 +462,12 @@ of that mode.
      - abstract, pins and obstructions as above
    * - ``trg_top_slow.lib``, ``trg_top_typ.lib``, ``trg_top_fast.lib``
      - yes
-     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+     - late timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
        ``fast_1p32V_m40C``, in ``func`` with ``scan_en`` and ``test_mode`` low
+   * - ``trg_top_slow_early.lib``, ``trg_top_typ_early.lib``,
+       ``trg_top_fast_early.lib``
+     - yes
+     - early timing models of the same corners and mode
    * - ``trg_top.gds``
      - no
      - whole layout with the kit's SRAM layouts merged, no metal fill
@@ -506,6 +510,33 @@ same session with the 5% OCV derate of sign-off. A clock-to-output table
 equals flat timing at the pin capacitance plus the budgets' 20 fF, and its
 slope over the load is raised by 5%.
 
+Each corner has a late view and an early view, written in the same session.
+The late view (library ``trg_top_slow`` in ``trg_top_slow.lib``, and so on)
+holds the late clock-to-output. The early view (library
+``trg_top_slow_early`` in ``trg_top_slow_early.lib``) holds the early
+clock-to-output, which is flat timing with the SDC's early derate of 0.95 on
+cell and net delays, and its slope over the load is lowered by 5%. Both views
+hold the same setup and hold constraints. A minimum library times no setup,
+so the early view's setup arcs are not used, but they keep its arcs the same
+as the late view's, because OpenSTA pairs the arcs of the two libraries and
+warns about every one that is missing.
+
+The top reads both views of a corner for the same cell, the late view as the
+maximum library and the early view as the minimum one, and likewise for the
+typical and fast corners:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max trg_top_slow.lib
+   read_liberty -corner slow -min trg_top_slow_early.lib
+
+A top without ``define_corners`` leaves out ``-corner``. In the installed
+OpenSTA (3.1.0) the instance then links to the late view's cell, setup checks
+and maximum paths take the late view's clock-to-output, and hold checks and
+minimum paths take the early view's clock-to-output and hold constraints.
+The two libraries need distinct names, because OpenSTA warns about a second
+library of a name that it has already read.
+
 The views of release 1.0 were written without the derate and with ideal
 slews at the pins, and they were optimistic at every corner. The release
 notes blamed the wire resistance between the output buffer and the port for
@@ -544,30 +575,34 @@ derate accounts for up to 174 ps of clock-to-output, 223 ps of setup and
 each kind), and the input drivers' slews for up to 63 ps of setup.
 
 ``make check-views-LEVEL`` (``make check-views`` for every level) compares every
-clock-to-output, setup and hold arc of the committed views with flat timing of
-the level's database, extracted as above with the level's own rules, at each
-corner (``scripts/check_views.tcl``). The check fails where a view is faster
-than flat timing by more than 1 ps, since the views are written in steps of
-10 fs and set to flat timing, and it fails on a missing or unreadable view, on
-an arc without a flat path and on a flat path without an arc. It also holds
-the views to the early derate that the top applies (below). The worst
-difference of each kind is positive where the view is optimistic.
+clock-to-output, setup and hold arc of both committed views with flat timing
+of the level's database, extracted as above with the level's own rules, at
+each corner (``scripts/check_views.tcl``). It fails where the late view is
+faster than flat late timing, where the early view's clock-to-output is
+slower than flat early timing, or where a setup or hold constraint of either
+view is smaller than flat timing, in each case by more than 1 ps, since the
+views are written in steps of 10 fs and set to flat timing. It also fails on
+a missing or unreadable view, on an arc without a flat path and on a flat
+path without an arc. The worst difference is positive where the view is
+optimistic.
 
 .. list-table:: Views against flat timing, worst difference in ps
    :header-rows: 1
-   :widths: 14 10 19 19 19 19
+   :widths: 14 10 16 16 16 14 14
 
    * - level
      - corner
      - clock-to-output, 1.0
      - setup, 1.0
      - hold, 1.0
-     - every kind, new
+     - late view
+     - early view
    * - ``trg``
      - slow
      - +136.0
      - +245.9
      - +132.7
+     - +0.0
      - +0.0
    * - ``trg``
      - typical
@@ -575,11 +610,13 @@ difference of each kind is positive where the view is optimistic.
      - +147.7
      - +81.8
      - +0.0
+     - +0.0
    * - ``trg``
      - fast
      - +50.4
      - +94.0
      - +53.8
+     - +0.0
      - +0.0
    * - ``trg_eco``
      - slow
@@ -587,11 +624,13 @@ difference of each kind is positive where the view is optimistic.
      - +257.3
      - +137.1
      - +0.0
+     - +0.0
    * - ``trg_eco``
      - typical
      - +86.9
      - +153.8
      - +84.3
+     - +0.0
      - +0.0
    * - ``trg_eco``
      - fast
@@ -599,30 +638,25 @@ difference of each kind is positive where the view is optimistic.
      - +97.4
      - +55.3
      - +0.0
+     - +0.0
    * - ``trg_eco2``
      - slow, typical, fast
      -
      -
      -
      - +0.0
+     - +0.0
 
 The 1.0 figures are ``make check-views-LEVEL`` on the views of release 1.0
-(commit e5d59d0), and the new ones the same command on the views now
-committed (``trg_eco2`` was first written with the new generator). Each
-corner checks 1,257 arcs.
+(commit e5d59d0), which had no early view. The figures of the late and early
+views are the worst over every kind of arc from ``make check-views-LEVEL`` on
+the views now committed and the level's database. Each view has 1,257 arcs at
+each corner.
 
-A view has one clock-to-output table for each output, and it holds the late
-figure, so a hold check at the top from the block's outputs would use it as
-the earliest arrival too. The top must derate the block's instance early:
-
-.. code-block:: tcl
-
-   set_timing_derate -early -cell_delay 0.90 [get_cells BLOCK_INSTANCE]
-
-Flat early timing is 0.905 of the view at worst, over every output, corner
-and level (``make check-views-LEVEL``). The top's own 5% late derate on every
-cell also reaches the block's arcs and leaves them 5% pessimistic. Setup and hold
-of the inputs are check arcs, which ``-cell_delay`` does not derate. Two
+The block needs no derate of its own at the top. The top's OCV derates reach
+the block's clock-to-output arcs as well, on top of the 5% that the views
+already hold, which is pessimistic for both setup and hold. Setup and hold of
+the inputs are check arcs, which ``-cell_delay`` does not derate. Two
 ``set_max_delay`` paths from ``rst_smp_n`` end on a gate input and not on a
 register, so no view states them, and the top must bound ``rst_smp_n`` as the
 block's SDC does.

@@ -1,16 +1,16 @@
 proc fail {message} {
-  puts [format "%-28s FAIL  %s" "views $::corner" $message]
+  puts [format "%-34s FAIL  %s" "views $::corner" $message]
   exit 1
 }
 
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "?"}]
-foreach name {VIEWS_ODB VIEWS_LIBS VIEWS_SPEF VIEWS_SDC VIEWS_SLEWS CHECK_LIBERTY CHECK_CORNER} {
+foreach name {VIEWS_ODB VIEWS_LIBS VIEWS_SPEF VIEWS_SDC VIEWS_SLEWS CHECK_LIBERTY CHECK_EARLY_LIBERTY CHECK_CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 foreach file [concat $::env(VIEWS_ODB) $::env(VIEWS_LIBS) $::env(VIEWS_SPEF) $::env(VIEWS_SDC) $::env(VIEWS_SLEWS) \
-                $::env(CHECK_LIBERTY)] {
+                $::env(CHECK_LIBERTY) $::env(CHECK_EARLY_LIBERTY)] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -22,12 +22,9 @@ if {[regexp -line {^\s*set_driving_cell} $sdc]} {
   fail "$::env(VIEWS_SDC) sets a driving cell, whose delay would count into every arc"
 }
 
-# A view may be this much faster than flat timing. The views are written with 10 fs steps and their arcs are
+# A view may be optimistic against flat timing by this much. The views are written with 10 fs steps and their arcs are
 # set to flat timing in a session like this one, so anything above rounding is a real difference.
 set tolerance_ps 1.0
-# Hold at the top from the block's outputs uses the same clock-to-output tables as setup, so the top must derate
-# them early by this factor on the block's instance (integration notes, section Accuracy of the Liberty views).
-set early_derate 0.90
 
 # liberty view, one statement per line as write_timing_model writes it
 proc parse_liberty {file} {
@@ -133,24 +130,29 @@ proc nominal {file name} {
   return $value
 }
 
-if {[catch {parse_liberty $::env(CHECK_LIBERTY)} parsed]} {
-  fail "cannot parse $::env(CHECK_LIBERTY): $parsed"
-}
-lassign $parsed library pins
-if {![dict size $pins]} {
-  fail "$::env(CHECK_LIBERTY) holds no pins"
-}
-foreach {name expected} {time_unit 1ns load_unit 1,pF} {
-  if {![dict exists $library $name] || [dict get $library $name] ne $expected} {
-    fail "$::env(CHECK_LIBERTY) has $name '[expr {[dict exists $library $name] ? [dict get $library $name] : {}}]', not $expected"
-  }
-}
+# both views of the corner
 set kit_library [lindex $::env(VIEWS_LIBS) 0]
-foreach name {nom_voltage nom_temperature} {
-  set kit [nominal $kit_library $name]
-  if {$kit eq "" || ![dict exists $library $name] || abs([dict get $library $name] - $kit) > 1e-6} {
-    fail "$name of the view is not that of [file tail $kit_library] ($kit)"
+set views {}
+foreach {side file} [list late $::env(CHECK_LIBERTY) early $::env(CHECK_EARLY_LIBERTY)] {
+  if {[catch {parse_liberty $file} parsed]} {
+    fail "cannot parse $file: $parsed"
   }
+  lassign $parsed library pins
+  if {![dict size $pins]} {
+    fail "$file holds no pins"
+  }
+  foreach {name expected} {time_unit 1ns load_unit 1,pF} {
+    if {![dict exists $library $name] || [dict get $library $name] ne $expected} {
+      fail "$file has $name '[expr {[dict exists $library $name] ? [dict get $library $name] : {}}]', not $expected"
+    }
+  }
+  foreach name {nom_voltage nom_temperature} {
+    set kit [nominal $kit_library $name]
+    if {$kit eq "" || ![dict exists $library $name] || abs([dict get $library $name] - $kit) > 1e-6} {
+      fail "$name of [file tail $file] is not that of [file tail $kit_library] ($kit)"
+    }
+  }
+  dict set views $side $pins
 }
 
 # flat timing on the level's database, as sign-off reads the functional mode, with the port drivers as slews
@@ -177,118 +179,121 @@ if {![dict size $flat]} {
   fail "flat timing found no port arc"
 }
 
-# each arc of the view against flat timing
-set checked 0
-set unmatched {}
-set used {}
-set worst {}
-set early_ratio {}
-foreach kind {clock_to_output setup hold} {
-  dict set worst $kind {-1e9 {}}
-}
-set outputs {}
-foreach port [all_outputs] {
-  dict set outputs [get_full_name $port] $port
-}
-dict for {pin data} $pins {
-  set load 0.0
-  if {[dict get $data direction] eq "output"} {
-    if {![dict exists $outputs $pin]} {
-      lappend unmatched "$pin is no output of the database"
-      continue
-    }
-    set load [expr {[dict get $data capacitance] + [sta::port_ext_pin_cap [dict get $outputs $pin] max] * 1e12}]
+# The late view is optimistic where an arc is faster than flat late timing. The early view is read as the minimum
+# library, so its clock-to-output is optimistic where it is slower than flat early timing. A setup or hold constraint
+# of either view is optimistic where it is smaller than flat.
+proc compare_view {side pins flat outputs} {
+  set checked 0
+  set unmatched {}
+  set used {}
+  set worst {}
+  foreach kind {clock_to_output setup hold} {
+    dict set worst $kind {-1e9 {}}
   }
-  foreach timing [dict get $data timing] {
-    set type [dict get $timing timing_type]
-    set clock [dict get $timing related_pin]
-    switch -glob $type {
-      rising_edge - falling_edge {
-        set kind clock_to_output
-        set tables {cell_rise rise cell_fall fall}
-      }
-      setup_* - hold_* {
-        set kind [lindex [split $type _] 0]
-        set tables {rise_constraint rise fall_constraint fall}
-      }
-      *_clock_tree_path {
+  dict for {pin data} $pins {
+    set load 0.0
+    if {[dict get $data direction] eq "output"} {
+      if {![dict exists $outputs $pin]} {
+        lappend unmatched "$pin is no output of the database"
         continue
       }
-      default {
-        lappend unmatched "$pin $type"
-        continue
-      }
+      set load [expr {[dict get $data capacitance] + [sta::port_ext_pin_cap [dict get $outputs $pin] max] * 1e12}]
     }
-    set edge [expr {[string match *falling* $type] ? "fall" : "rise"}]
-    foreach {group transition} $tables {
-      if {![dict exists $timing tables $group]} continue
-      set key [list $pin $kind $clock $edge $transition]
-      set label "$pin $kind $transition"
-      if {![dict exists $flat $key]} {
-        lappend unmatched "$label against $clock $edge, no flat path"
-        continue
+    foreach timing [dict get $data timing] {
+      set type [dict get $timing timing_type]
+      set clock [dict get $timing related_pin]
+      switch -glob $type {
+        rising_edge - falling_edge {
+          set kind clock_to_output
+          set tables {cell_rise rise cell_fall fall}
+        }
+        setup_* - hold_* {
+          set kind [lindex [split $type _] 0]
+          set tables {rise_constraint rise fall_constraint fall}
+        }
+        *_clock_tree_path {
+          continue
+        }
+        default {
+          lappend unmatched "$pin $type"
+          continue
+        }
       }
-      if {[catch {interpolate [dict get $timing tables $group] $load} view]} {
-        fail "$label: $view"
-      }
-      set view [expr {$view * 1e3}]
-      set figure [expr {[dict get $flat $key] * 1e3}]
-      set optimism [expr {$figure - $view}]
-      dict set used $key 1
-      incr checked
-      if {$optimism > [lindex [dict get $worst $kind] 0]} {
-        dict set worst $kind [list $optimism $label $view $figure]
-      }
-      if {$kind eq "clock_to_output"} {
-        set early [expr {[dict get $flat [lreplace $key 1 1 clock_to_output_early]] * 1e3}]
-        set ratio [expr {$early / $view}]
-        if {![llength $early_ratio] || $ratio < [lindex $early_ratio 0]} {
-          set early_ratio [list $ratio $label $view $early]
+      set flat_kind [expr {$kind eq "clock_to_output" && $side eq "early" ? "clock_to_output_early" : $kind}]
+      set edge [expr {[string match *falling* $type] ? "fall" : "rise"}]
+      foreach {group transition} $tables {
+        if {![dict exists $timing tables $group]} continue
+        set key [list $pin $flat_kind $clock $edge $transition]
+        set label "$pin $kind $transition"
+        if {![dict exists $flat $key]} {
+          lappend unmatched "$label against $clock $edge, no flat path"
+          continue
+        }
+        if {[catch {interpolate [dict get $timing tables $group] $load} view]} {
+          error "$label: $view"
+        }
+        set view [expr {$view * 1e3}]
+        set figure [expr {[dict get $flat $key] * 1e3}]
+        set optimism [expr {$flat_kind eq "clock_to_output_early" ? $view - $figure : $figure - $view}]
+        dict set used $key 1
+        incr checked
+        if {$optimism > [lindex [dict get $worst $kind] 0]} {
+          dict set worst $kind [list $optimism $label $view $figure]
         }
       }
     }
   }
-}
-dict for {key figure} $flat {
-  if {[lindex $key 1] ne "clock_to_output_early" && ![dict exists $used $key]} {
-    lappend unmatched "[lindex $key 0] [lindex $key 1] [lindex $key 4] against [lindex $key 2] [lindex $key 3], not in the view"
+  set other [expr {$side eq "early" ? "clock_to_output" : "clock_to_output_early"}]
+  dict for {key figure} $flat {
+    if {[lindex $key 1] ne $other && ![dict exists $used $key]} {
+      lappend unmatched "[lindex $key 0] [lindex $key 1] [lindex $key 4] against [lindex $key 2] [lindex $key 3], not in the view"
+    }
   }
-}
-foreach path $::port_arcs_unmatched {
-  lappend unmatched "$path, a path that the view cannot state"
+  return [list $checked $worst $unmatched]
 }
 
-# worst difference per kind, positive where the view is optimistic
+set outputs {}
+foreach port [all_outputs] {
+  dict set outputs [get_full_name $port] $port
+}
+
+# worst difference per view and kind, positive where the view is optimistic
 set status 0
-dict for {kind entry} $worst {
-  lassign $entry optimism label view figure
-  if {$label eq ""} {
-    puts [format "%-28s FAIL  no %s arc" "views $corner $kind" $kind]
-    set status 1
-    continue
+set counts {}
+foreach {side file} [list late $::env(CHECK_LIBERTY) early $::env(CHECK_EARLY_LIBERTY)] {
+  if {[catch {compare_view $side [dict get $views $side] $flat $outputs} result]} {
+    fail "[file tail $file]: $result"
   }
-  set verdict [expr {$optimism > $tolerance_ps ? "FAIL" : "PASS"}]
-  if {$verdict eq "FAIL"} {
+  lassign $result checked worst unmatched
+  dict for {kind entry} $worst {
+    lassign $entry optimism label view figure
+    if {$label eq ""} {
+      puts [format "%-34s FAIL  no %s arc" "views $corner $side $kind" $kind]
+      set status 1
+      continue
+    }
+    set verdict [expr {$optimism > $tolerance_ps ? "FAIL" : "PASS"}]
+    if {$verdict eq "FAIL"} {
+      set status 1
+    }
+    set reference [expr {$kind eq "clock_to_output" ? "flat $side" : "flat"}]
+    puts [format "%-34s %s  worst %+.1f ps at %s (view %.4f, %s %.4f ns)" "views $corner $side $kind" \
+            $verdict $optimism $label [expr {$view / 1e3}] $reference [expr {$figure / 1e3}]]
+  }
+  foreach item $unmatched {
+    puts [format "%-34s FAIL  %s" "views $corner $side match" $item]
     set status 1
   }
-  puts [format "%-28s %s  worst %+.1f ps at %s (view %.4f, flat %.4f ns)" \
-          "views $corner $kind" $verdict $optimism $label [expr {$view / 1e3}] [expr {$figure / 1e3}]]
+  lappend counts "$checked arcs of [file tail $file]"
 }
-lassign $early_ratio ratio label view early
-set verdict [expr {$early_derate * $view <= $early + $tolerance_ps ? "PASS" : "FAIL"}]
-if {$verdict eq "FAIL"} {
-  set status 1
-}
-puts [format "%-28s %s  flat early over view %.3f at %s (view %.4f, flat early %.4f ns), top derate %.2f" \
-        "views $corner early" $verdict $ratio $label [expr {$view / 1e3}] [expr {$early / 1e3}] $early_derate]
-foreach item $unmatched {
-  puts [format "%-28s FAIL  %s" "views $corner match" $item]
+foreach path $::port_arcs_unmatched {
+  puts [format "%-34s FAIL  %s, a path that no view can state" "views $corner match" $path]
   set status 1
 }
 if {[llength $::port_arcs_unclocked]} {
-  puts [format "%-28s INFO  %d set_max_delay paths from %s end on no register, so no view states them" \
+  puts [format "%-34s INFO  %d set_max_delay paths from %s end on no register, so no view states them" \
           "views $corner" [llength $::port_arcs_unclocked] [lsort -unique [lmap path $::port_arcs_unclocked { lindex $path 0 }]]]
 }
-puts [format "%-28s %s  %d arcs of %s against flat timing, tolerance %.1f ps" "views $corner" \
-        [expr {$status ? "FAIL" : "PASS"}] $checked [file tail $::env(CHECK_LIBERTY)] $tolerance_ps]
+puts [format "%-34s %s  %s against flat timing, tolerance %.1f ps" "views $corner" \
+        [expr {$status ? "FAIL" : "PASS"}] [join $counts " and "] $tolerance_ps]
 exit $status

@@ -3,7 +3,8 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {VIEWS_ODB VIEWS_LIBS VIEWS_SPEF VIEWS_SDC VIEWS_SLEWS VIEWS_LIBRARY VIEWS_MODEL} {
+foreach name {VIEWS_ODB VIEWS_LIBS VIEWS_SPEF VIEWS_SDC VIEWS_SLEWS VIEWS_LIBRARY VIEWS_MODEL VIEWS_EARLY_LIBRARY
+              VIEWS_EARLY_MODEL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -67,19 +68,45 @@ proc interpolate {index values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# A clock-to-output table is moved to flat timing at the pin capacitance plus the SDC's output load, and its slope
-# over the load is raised by the SDC's late cell derate.
-set late_derate 1.05
+# The late view takes the late flat figures and the early view the early ones, for a top that reads them as the
+# maximum and the minimum library of one corner. A clock-to-output table is moved to flat timing at the pin
+# capacitance plus the SDC's output load, and its slope over the load is scaled by the SDC's cell derate of the
+# same side.
+foreach side {late early} {
+  if {![regexp -line "^\\s*set_timing_derate -$side -cell_delay (\[0-9.\]+)\\s*$" $sdc -> derate($side)]} {
+    fail "$::env(VIEWS_SDC) sets no $side cell derate"
+  }
+}
+
+proc values_line {indent values} {
+  return "${indent}values(\"[join [lmap value $values { format %.5f $value }] ,]\");"
+}
+
+proc note_change {kind change where} {
+  if {![dict exists $::changes $kind] || $change > [lindex [dict get $::changes $kind] 0]} {
+    dict set ::changes $kind [list $change $where]
+  }
+}
+
 set channel [open $raw]
 set lines [split [read $channel] \n]
 close $channel
 set pin ""
 set group ""
 set used {}
-set raised {}
-set output {}
+set changes {}
+set late {}
+set early {}
+set renamed 0
 foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  set early_line $line
+  if {[regexp {^library\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $line -> library]} {
+    if {$library ne $::env(VIEWS_LIBRARY)} {
+      fail "write_timing_model named the library $library"
+    }
+    set early_line "library ($::env(VIEWS_EARLY_LIBRARY)) \{"
+    incr renamed
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set capacitance 0.0
   } elseif {[regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> value] && $group eq ""} {
     set capacitance $value
@@ -100,46 +127,61 @@ foreach line $lines {
       default { fail "$pin has a $type arc, which flat timing does not give" }
     }
     set key [list $pin $kind $related $edge $transition]
-    if {![dict exists $flat $key]} {
-      fail "no flat path for the view's $pin $type $transition against $related"
+    set early_key [expr {$kind eq "clock_to_output" ? [lreplace $key 1 1 clock_to_output_early] : $key}]
+    foreach flat_key [list $key $early_key] {
+      if {![dict exists $flat $flat_key]} {
+        fail "no flat path for the view's $pin $type $transition against $related ([lindex $flat_key 1])"
+      }
+      dict set used $flat_key 1
     }
     set figure [dict get $flat $key]
     if {$kind eq "clock_to_output"} {
       set load [expr {$capacitance + [dict get $loads $pin]}]
       set model [interpolate $index $values $load]
-      set values [lmap value $values { expr {$figure + $late_derate * ($value - $model)} }]
+      set early_figure [dict get $flat $early_key]
+      set late_values [lmap value $values { expr {$figure + $derate(late) * ($value - $model)} }]
+      set early_values [lmap value $values { expr {$early_figure + $derate(early) * ($value - $model)} }]
+      note_change clock_to_output_early [expr {($model - $early_figure) * 1e3}] "$pin $transition"
     } else {
+      # Setup keeps its late figure in the early view. A top reads that view with read_liberty -min, which times
+      # no setup, and OpenSTA pairs the arc sets of the two views and warns for every one that is missing.
       set model [lindex $values 0]
-      set values [list $figure]
+      set late_values [list $figure]
+      set early_values $late_values
     }
-    set line "${indent}values(\"[join [lmap value $values { format %.5f $value }] ,]\");"
-    dict set used $key 1
-    set change [expr {($figure - $model) * 1e3}]
-    if {![dict exists $raised $kind] || $change > [lindex [dict get $raised $kind] 0]} {
-      dict set raised $kind [list $change "$pin $transition"]
-    }
+    set line [values_line $indent $late_values]
+    set early_line [values_line $indent $early_values]
+    note_change $kind [expr {($figure - $model) * 1e3}] "$pin $transition"
   } elseif {[regexp {^\s*\}} $line]} {
     set group ""
   }
-  lappend output $line
+  lappend late $line
+  lappend early $early_line
+}
+if {$renamed != 1} {
+  fail "the model holds $renamed library groups"
 }
 dict for {key figure} $flat {
-  if {[lindex $key 1] ne "clock_to_output_early" && ![dict exists $used $key]} {
+  if {![dict exists $used $key]} {
     fail "the model has no arc for $key"
   }
 }
 
-set channel [open $::env(VIEWS_MODEL) w]
-puts -nonewline $channel [join $output \n]
-close $channel
+foreach {file text} [list $::env(VIEWS_MODEL) $late $::env(VIEWS_EARLY_MODEL) $early] {
+  set channel [open $file w]
+  puts -nonewline $channel [join $text \n]
+  close $channel
+}
 file delete $raw
-foreach kind {clock_to_output setup hold} {
-  if {![dict exists $raised $kind]} {
+foreach {kind label library direction} [list clock_to_output clock_to_output $::env(VIEWS_LIBRARY) over \
+                                             setup setup $::env(VIEWS_LIBRARY) over hold hold $::env(VIEWS_LIBRARY) over \
+                                             clock_to_output_early clock_to_output $::env(VIEWS_EARLY_LIBRARY) under] {
+  if {![dict exists $changes $kind]} {
     fail "the model has no $kind arc"
   }
-  lassign [dict get $raised $kind] change where
-  puts [format "timing model   INFO  %s %s: flat timing over write_timing_model by up to %+.1f ps at %s" \
-          $::env(VIEWS_LIBRARY) $kind $change $where]
+  lassign [dict get $changes $kind] change where
+  puts [format "timing model   INFO  %s %s: flat timing %s write_timing_model by up to %+.1f ps at %s" \
+          $library $label $direction $change $where]
 }
 
 # Metal1 to TopMetal1 are covered whole, so that no top-level wire runs over the block, whose parasitics were

@@ -78,11 +78,11 @@ Known weaknesses:
   +0.003 ns, SRAM input slew 0.594 ns against 0.5952 ns), since its database does not change.
 - The low time between two pulses is derived as at least 18 - W cycles for any `hclk`; the bench runs `hclk` at
   50 MHz only and measures 16 cycles at W = 16, so the derived bound itself is not reached in simulation.
-- The Liberty views carry the late (derated) clock-to-output only; for hold on paths from the block's outputs the top
-  must apply `set_timing_derate -early -cell_delay 0.90` to the block instance (`doc/integration.rst`). The view
-  generator and `scripts/check_views.tcl` share the flat-timing code in `scripts/port_arcs.tcl`, so an error there
-  would not be caught by the check; it was compared with `report_checks` and with `write_timing_model` without
-  derates.
+- The view generator and `scripts/check_views.tcl` share the flat-timing code in `scripts/port_arcs.tcl`, so an error
+  there would not be caught by the check. Its late figures were compared with `report_checks` and with
+  `write_timing_model` without derates, and its early figures with `report_checks -path_delay min` on three outputs
+  of `trg_eco2` at the slow corner. The output slew tables and clock tree arcs of both views are those of
+  `write_timing_model` and are not checked.
 - A router started on a routed database reads the clock trunk's non-default-rule wires as too close to themselves
   and rips them up; both ECOs take the rule off those six nets while they route. Each ECO stops with an error if
   routing leaves any net open; no automatic reroute is attempted.
@@ -103,10 +103,12 @@ unchanged base misses under it, runs the ECO on the base's routed database, and 
 `make eco2` copies `rtl/`, `model/` and `tb/` to `build/eco2/src` and applies the patches in `eco/`, synthesizes the
 copy, and runs the pulse-width ECO on the `trg_eco` database: cone copy, scan and clock (`eco/eco2_patch.tcl`),
 margins (`eco/eco2_margins.tcl`), incremental route, fill and GDS, then an after-report with the new sinks and the
-change count. `make views` writes the hand-off views of every level to `build/views/LEVEL` (GDS, LEF, Liberty and
-SPEF per corner, netlist, SDC of each mode); the LEF and Liberty files are committed under `views/` and held to
-the build by sign-off's rebuilt check, and `make check-views` compares every port arc of the committed Liberty
-views with flat timing of each level's database. `make signoff` rebuilds all three levels from a clean build, runs
+change count. `make views` writes the hand-off views of every level to `build/views/LEVEL` (GDS, LEF, a late and
+an early Liberty view and SPEF per corner, netlist, SDC of each mode); the LEF and Liberty files are committed under
+`views/` and held to the build by sign-off's rebuilt check, and `make check-views` compares every port arc of the
+committed late and early Liberty views with flat timing of each level's database. The top reads the late view of a
+corner with `read_liberty -max` and the early view with `read_liberty -min`, and applies no derate of its own to the
+block (*Mariazell-TRG integration notes*, section Accuracy of the Liberty views). `make signoff` rebuilds all three levels from a clean build, runs
 the sign-off command on each level and then the project's own checks (`make checks`) on each database: clock
 insertion delay and skew at every corner and mode (with the new sinks of `trg_eco2` listed), hold-buffer area and
 banned cells, a scan shift simulation through all 16 chains, a four-state reset simulation, and the floorplan check,
