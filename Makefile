@@ -123,7 +123,7 @@ eco: eco-before
 		$(MAKE) --no-print-directory eco-report ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_LABEL=after && \
 		FROZEN_ODB=$(RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_final.odb REPORT=$(ECO_DIR)/changes.rpt \
 			$(OPENROAD_CHECK) eco/count_changes.tcl >$(ECO_DIR)/changes.log 2>&1; status=$$?; \
-		grep '^eco changes' $(ECO_DIR)/changes.log; exit $$status)
+		grep '^eco changes' $(ECO_DIR)/changes.log; test $$status -eq 0)
 
 # extraction with the updated rules, then timing by class in both modes, and the clock check at both corners
 eco-report:
@@ -142,6 +142,7 @@ eco-report:
 
 # functional ECO 2
 include eco/eco2.mk
+include eco/eco3.mk
 
 # continuous integration: function of the base and of the patched copy, the flow through global placement, early
 # sign-off of every level and the floorplan check
@@ -150,6 +151,7 @@ ci:
 	signoff run signoff/trg_eco.toml --only lock --out build/signoff/ci_lock_eco
 	$(MAKE) eco2-synth
 	signoff run signoff/trg_eco2.toml --only lock,design,bench --out build/signoff/ci_function_eco2
+	signoff run signoff/trg_eco3.toml --only lock --out build/signoff/ci_lock_eco3
 	$(MAKE) globalplace eco-kit
 	signoff run signoff/trg.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
 	signoff run signoff/trg_eco.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_eco
@@ -221,16 +223,19 @@ check-floorplan: eco-kit
 # full sign-off of every level from a clean build: the flow, both ECOs and the views, then the command on each level,
 # the own checks on each database and the check of each level's committed timing views, every one of them run
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
-SIGNOFF_CORES = 5
-SIGNOFF_LEVELS = trg trg_eco trg_eco2
+SIGNOFF_CORES = 4
+SIGNOFF_LEVELS = trg trg_eco trg_eco2 trg_eco3
 signoff:
-	rm -rf $(FLOW_WORK) build/eco build/eco2 build/views build/checks build/checks_eco build/checks_eco2
+	rm -rf $(FLOW_WORK) build/eco build/eco2 build/eco3 build/views build/checks build/checks_eco build/checks_eco2 \
+		build/checks_eco3
 	$(MAKE) final
 	$(MAKE) views-trg
 	$(MAKE) eco
 	$(MAKE) views-trg_eco
 	$(MAKE) eco2
 	$(MAKE) views-trg_eco2
+	$(MAKE) eco3
+	$(MAKE) views-trg_eco3
 	status=0; pids=; \
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$$level \
@@ -244,6 +249,10 @@ signoff:
 	$(MAKE) checks CHECK_ODB=$(ECO2_RESULTS)/6_final.odb CHECK_PARASITICS=build/signoff/trg_eco2/parasitics \
 		CHECK_DIR=build/checks_eco2 CHECK_RTL_FILES="$(ECO2_FILES)" CHECK_LISTED_SINKS="$(ECO2_NEW_SINKS)" \
 		CHECK_ECO_FLOPS="$(ECO2_NEW_SINKS)" \
+		|| status=1; \
+	$(MAKE) checks check-spares CHECK_ODB=$(ECO3_OUT)/6_final.odb CHECK_PARASITICS=build/signoff/trg_eco3/parasitics \
+		CHECK_DIR=build/checks_eco3 CHECK_RTL_FILES="$(ECO2_FILES)" CHECK_LISTED_SINKS="$(ECO3_SPARES)" \
+		CHECK_ECO_FLOPS="$(ECO2_NEW_SINKS) $(ECO3_SPARES)" \
 		|| status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status

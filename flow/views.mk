@@ -131,3 +131,4 @@ endef
 $(eval $(call views_add,trg,$$(RESULTS),$$(KIT_RULES),final))
 $(eval $(call views_add,trg_eco,$$(ECO_RESULTS),$$(ECO_RULES),eco))
 $(eval $(call views_add,trg_eco2,$$(ECO2_RESULTS),$$(ECO_RULES),eco2))
+$(eval $(call views_add,trg_eco3,$$(ECO3_OUT),$$(ECO_RULES),eco3))

@@ -90,6 +90,16 @@ status. The bad inputs were made by short scripts that are not kept.
    * - scripts/reset_xprop.sh
      - a copy of the RTL with the reset of ``rd_valid`` removed
      - ``rd_valid`` unknown after reset
+   * - scripts/check_views.tcl
+     - a copy of the ``trg_eco2`` views with one early clock-to-output
+       raised, a late view given as the early view and one early hold
+       constraint lowered
+     - views early clock_to_output FAIL (+30.0 and +227.2 ps), views early
+       hold FAIL (+20.0 ps)
+   * - scripts/check_views.tcl
+     - a missing early view; an early view cut off after 3,000 characters
+     - views FAIL, cannot read; views FAIL, cannot parse (the file ends
+       inside cell_fall)
    * - make checks
      - a missing final database
      - all five checks ran, the four that read the database failed, exit 2
@@ -117,6 +127,29 @@ halfway. The check failed at every corner, and make stopped with exit 2:
    views typ                    FAIL  cannot read build/views_h/bad/trg/trg_top_typ.lib
    views fast                   FAIL  cannot parse build/views_h/bad/trg/trg_top_fast.lib: line 3850: cannot read 'index_1("0.00100,  0.04680,  0.07800,  0.12960,  0.21600,  0.36'
    check-views-trg: FAIL for build/views_h/bad/trg
+
+The early views were checked the same way by ``make check-views-trg_eco2
+CHECK_VIEWS_FROM=build/h_views3/bad CHECK_VIEWS_DIR=build/h_views3/check_bad``
+on a copy of the committed ``trg_eco2`` views with one fault at each corner:
+in the slow early view the ``trig_out`` rising clock-to-output table raised by
+30 ps, the typical late view copied over the typical early view, and in the
+fast early view the falling hold constraint of ``smp_data[47]`` lowered by
+20 ps. Every late arc passed, each corner failed on its fault, and make
+stopped with exit 2:
+
+.. code-block:: text
+
+   views slow early clock_to_output   FAIL  worst +30.0 ps at trig_out clock_to_output rise (view 2.5374, flat early 2.5074 ns)
+   views slow                         FAIL  1257 arcs of trg_top_slow.lib and 1257 arcs of trg_top_slow_early.lib against flat timing, tolerance 1.0 ps
+   views typ early clock_to_output    FAIL  worst +227.2 ps at scan_out[14] clock_to_output rise (view 2.3855, flat early 2.1583 ns)
+   views typ                          FAIL  1257 arcs of trg_top_typ.lib and 1257 arcs of trg_top_typ_early.lib against flat timing, tolerance 1.0 ps
+   views fast early hold              FAIL  worst +20.0 ps at smp_data[47] hold fall (view 0.5648, flat 0.5848 ns)
+   views fast                         FAIL  1257 arcs of trg_top_fast.lib and 1257 arcs of trg_top_fast_early.lib against flat timing, tolerance 1.0 ps
+   check-views-trg_eco2: FAIL for build/h_views3/bad/trg_eco2
+
+The missing and the cut-off early view were given to
+``scripts/check_views.tcl`` alone, with the slow corner's inputs of that run,
+and it stopped with exit 1 before timing anything.
 
 The views of release 1.0 are a bad input too. ``make check-views-trg`` on
 them failed at every corner, with the slow view optimistic by up to 136.0 ps
@@ -161,3 +194,66 @@ input, was seen to fail once on a bad input, with a non-zero exit:
 The branches of eco/eco2_patch.tcl that clone a leaf buffer, and those of
 eco/eco2_route.tcl that stop on a changed trunk net or an unrouted net, were
 not reached, because no case needed them, and were not forced.
+
+Spare cells
+-----------
+
+``scripts/check_spares.tcl`` was run by ``make check-spares`` on damaged
+copies of the run 10 database (``6_final.odb`` of ``trg_eco3``), written by a
+scratch script under ``build/h_spares/r10/``, each with the level's
+``scan_chains.tsv`` beside it. An island was removed with its chain link
+joined around it, so that the coverage fails on its own account, and one
+spare input was cut from its tie. The undamaged database passes every item.
+
+.. code-block:: text
+
+   make check-spares CHECK_ODB=build/h_spares/r10/band33/6_final.odb CHECK_DIR=build/h_spares/r10/band33/check
+   spare coverage clk_smp rise  FAIL  worst 469.0 um, u_reset_sync.meta$_DFF_PN0_ to band23 (limit 300), 61 over the limit
+     u_reset_sync.meta$_DFF_PN0_ 469.0 um from band23
+     u_ahb.u_request_sync.q$_DFF_P_ 434.6 um from band32
+   spare chain file             FAIL  scan_chains.tsv against the chains traced from the scan ports, differences 1
+   spare clock leaves           FAIL  42 sets, 10 fed from afar, largest parent fanout 8 (limit 8), faults 1
+   spare count                  FAIL  34 islands and 8 ring sets against the set, differences 12, table in spares.rpt
+   check_spares: 4 failed
+
+   make check-spares CHECK_ODB=build/h_spares/r10/untied/6_final.odb CHECK_DIR=build/h_spares/r10/untied/check
+   spare inputs tied            FAIL  1473 pins tied on 220 tie nets, largest 8 pins (limit 8), untied 1
+     spare_band22_nand0/B open or undriven
+   check_spares: 1 failed
+
+The other rows of the table below were run on an earlier placement of the
+spares (``5_eco3_spares.odb`` before the island search took the north gap's
+registers into account), on which the undamaged database itself failed two
+items. Their FAIL lines are those of the damage named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - result
+   * - scripts/check_spares.tcl
+     - island ``band33`` removed
+     - coverage FAIL at 469.0 um with 61 registers over 300 um, chain file,
+       clock leaves and count FAIL, exit 2 (run 10 database)
+   * - scripts/check_spares.tcl
+     - both north-gap islands removed
+     - "spare coverage hclk rise FAIL no island has hclk rise spare flops",
+       exit 2
+   * - scripts/check_spares.tcl
+     - island ``corner_nw`` removed
+     - coverage unchanged at 301.3 um, because no register lies in a corner
+       strip. Chain file, clock leaves and count FAIL, exit 2
+   * - scripts/check_spares.tcl
+     - input B of ``spare_band22_nand0`` cut from its tie
+     - "spare inputs tied FAIL ... untied 1", naming
+       ``spare_band22_nand0/B``, exit 2 (run 10 database)
+   * - scripts/check_spares.tcl
+     - a spare NAND output on a spare mux input, a spare flop's SCE on a
+       tie net, an island clock buffer on
+       ``clk_smp_tap_west_registers_net``, a ring flop on an island clock
+     - inputs tied, outputs unloaded, scan chains, scan enable and clock
+       leaves FAIL, each naming the pin, exit 2
+   * - scripts/check_spares.tcl
+     - a database that does not exist
+     - "spare inputs FAIL cannot read", exit 2
