@@ -340,3 +340,95 @@ the requirements, the plan and the released interface.
      - minor
      - trg_eco2 has its own design file listing the patched RTL and bench.
      - signoff bench, gatesim, rtl and equiv on trg_eco2 (run 08)
+
+Review of the spare cells
+-------------------------
+
+The plan of the spare cells for level ``trg_eco3`` (*Mariazell-TRG
+implementation specification*, section Spare cells) was reviewed from the
+requirements, the whole plan, the project's own check scripts, the kit's LEF
+and Liberty and the frozen floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops outside the scan chains stop the scan shift simulation,
+       which collects every ``sg13g2_sdfrbpq*`` instance and fails on one that
+       is on no chain, and fail the floorplan check on unchained flops and on
+       scan-enable pins not driven from ``scan_en``.
+     - serious
+     - The spare flops are stitched into the nearest chain of their clock and
+       edge at insertion, with scan enable on ``scan_en``, and the floorplan
+       check counts them apart from the chain balance bound.
+     - own scan shift simulation through all 16 chains at their new lengths
+       and own floorplan check, on the trg_eco3 database (run 10); spare
+       check items spare scan chains and spare scan enable
+   * - S2
+     - Two islands of the first set gave 4 flops and 4 muxes, while functional
+       ECO 2 took 12 flops, 8 of them enable registers with hold muxes, and
+       122 cells, so the claimed design case did not fit.
+     - serious
+     - The design case is up to four registers with hold muxes and about
+       fifteen gates in one island, twice that in two. Each island holds 4
+       flops and 4 muxes, and a change of ECO 2's size stays a base-layer
+       change.
+     - own spare check, count by type and island (run 10, 34 islands and 8
+       ring sets, no difference to the set); the specification's section
+       Spare cells states the design case
+   * - S3
+     - No rising-edge spare can replace a falling-edge SRAM input register.
+       Launched on the SRAM's own edge its hold slack would be about
+       0.3 - 1.02 - 0.05 = -0.77 ns, and a drive-1 flop 200 to 300 um from
+       the pins would miss the SRAM input slew margin.
+     - serious
+     - Each ring gets two ``sg13g2_sdfrbpq_2`` and two ``sg13g2_mux2_2``
+       beside its macro's pin-edge centre, on an ungated falling-edge clock
+       inside the falling-edge window, stitched into chain 1.
+     - own clock check on the trg_eco3 database with the spare sinks listed,
+       each inside the window (run 10); signoff slack and electrical (run
+       10); spare check item spare ring sets
+   * - S4
+     - The 300 um rule missed the corner strips beside the outer macros,
+       where rows run to the core edge: a register at (35, 1167) was 304 um
+       from the nearest band island.
+     - serious
+     - 7 x 4 islands on the band, one at the centre of each corner strip and
+       one on each side of the north gap with ``hclk`` flops, 34 islands.
+     - own spare check, coverage per clock and edge (run 10), seen failing on
+       a copy with island band33 removed (own checks on bad inputs)
+   * - S5
+     - The first set's area was given as under 1%.
+     - minor
+     - About 19,000 um2, 2.4% of the cell area, confirmed by placement.
+     - eco3 spares stage and spare check, area of all ``spare_*`` cells
+       (run 10)
+   * - S6
+     - At about 43% average density a 20 um window has too little free area
+       for an island.
+     - minor
+     - Islands span about 30 um, each centre moved to the emptiest 30 um
+       square nearby.
+     - eco3 spares stage, spread of each island (run 10)
+   * - S7
+     - A spare flop hung on an existing leaf delays that leaf's other sinks,
+       about 60 ps on a weak leaf at 26 fF.
+     - minor
+     - Each set's flops hang on their own clock leaf, and skew must stay within
+       20 ps of ``trg_eco2``'s.
+     - own clock check at every corner and mode on the trg_eco3 database
+       against run 08 (run 10)
+   * - S8
+     - Coverage measured to any island would pass a register whose nearest
+       island has only flops of another clock or edge.
+     - minor
+     - The check measures each register's distance to spare flops of its own
+       clock and edge.
+     - own spare check, coverage lines for clk_smp rise and hclk rise and the
+       ring-set line (run 10)

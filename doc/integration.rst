@@ -9,7 +9,7 @@ AHB-Lite slave on its north edge. Its behaviour at the ports is specified in
 *Mariazell-TRG interface* and its implementation in *Mariazell-TRG
 implementation specification*.
 
-The block comes at three levels. ``trg`` is the base, signed off on the
+The block comes at four levels. ``trg`` is the base, signed off on the
 database of run 05, which was built from commit 533d63b. ``trg_eco`` is the
 kit-update ECO taken on that routed database. It bans the delay cells and
 ``sg13g2_buf_1``, raises the wire capacitance of Metal1 to Metal5 by 12%, and
@@ -17,9 +17,13 @@ keeps the outline, the pins, their order and the macro placement of the base
 (run 06). ``trg_eco2`` is a functional ECO on the routed ``trg_eco`` database
 that adds the ``TRIG_WIDTH`` register, so that ``trig_out`` is high for 1 to
 16 cycles, and takes back the thinnest margins of ``trg_eco``. It keeps the
-outline, the pins and their order, and the macros stay where they are. The
-chip is built with ``trg_eco2``, which signed off in run 08. Every figure
-below names its run, and figures of run 08 are those of ``trg_eco2``.
+outline, the pins and their order, and the macros stay where they are
+(run 08). ``trg_eco3`` is the routed ``trg_eco2`` database with spare cells
+for later changes in metal and vias only (section Spare cells). It has the
+function, pins and outline of ``trg_eco2``, and no cell of ``trg_eco2`` moved,
+changed or was removed (run 10). The chip is built with ``trg_eco3``. Every
+figure below names its run. Figures of run 08 are those of ``trg_eco2`` and
+hold for ``trg_eco3`` unless run 10 is named.
 
 The receiver of ``trig_out`` on the far side of the die runs on a clock of its
 own. With ``trg_eco2`` the pulse is W = ``TRIG_WIDTH`` + 1 cycles of
@@ -180,7 +184,11 @@ The latest sink is a history register of lane 11 and the earliest the SRAM
 clock pin of ring 7 (run 08). The port registers are within 0.265 ns of the
 mean at the slow corner (317 registers, run 08). The twelve flops that
 ``trg_eco2`` added arrive between 1.849 and 2.032 ns at the slow corner and
-between 0.797 and 0.868 ns at the fast one. ``trg_eco`` gave 2.322 ns and
+between 0.797 and 0.868 ns at the fast one. On ``trg_eco3`` the 152 spare
+flops arrive between 1.808 and 2.086 ns at the slow corner and between 0.778
+and 0.879 ns at the fast one, and insertion delay and skew are 2.308 and
+0.535 ns at the slow corner and 0.952 and 0.204 ns at the fast one (run 10).
+``trg_eco`` gave 2.322 ns and
 0.553 ns of skew at the slow corner, 0.957 and 0.211 ns at the fast corner,
 and a mean of 1.925 ns at the port registers (run 06). The base gave 2.242 ns and
 0.514 ns of skew at the slow corner and 0.929 and 0.198 ns at the fast corner
@@ -294,7 +302,9 @@ so both resets must be held high for the whole shift. Chain 1 holds the
 registers that the block clocks through inverters, so it shifts on the falling
 edge of ``clk_smp``. The SRAMs see arbitrary accesses during shift and their
 contents are lost. A load of the longest chain takes 550 cycles at ``trg``
-and ``trg_eco`` and 562 cycles at ``trg_eco2`` (22.5 us at 25 MHz).
+and ``trg_eco``, 562 cycles at ``trg_eco2`` (22.5 us at 25 MHz) and 574
+cycles at ``trg_eco3``, whose spare flops are on the chains (section Spare
+cells).
 
 The table gives the chains of run 05. The first flop is the one next to
 ``scan_in``, and the names are those of the routed netlist. The kit-update ECO
@@ -444,8 +454,8 @@ Hand-off files
 ``make views`` writes the views of every level into ``build/views/LEVEL/``,
 from each level's final database
 (``build/flow/results/ihp-sg13g2/trg/base/6_final.odb`` for ``trg``,
-``.../trg/eco/6_final.odb`` for ``trg_eco`` and ``.../trg/eco2/6_final.odb``
-for ``trg_eco2``). ``make update-views-LEVEL`` copies the LEF and the six
+``.../trg/eco/6_final.odb`` for ``trg_eco``, ``.../trg/eco2/6_final.odb``
+for ``trg_eco2`` and ``.../trg/eco3/6_final.odb`` for ``trg_eco3``). ``make update-views-LEVEL`` copies the LEF and the six
 Liberty files into ``views/LEVEL/`` for commit. The GDS, netlist and SPEF
 stay in ``build/``, and the SDC of each mode is the committed constraint file
 of that mode.
@@ -481,12 +491,14 @@ of that mode.
      - as ``constraints/``
      - the two modes as the block was signed off
 
-``trg`` is extracted with the kit's rules, and ``trg_eco`` and ``trg_eco2``
-with a copy whose Metal1 to Metal5 capacitance is raised by 12%
+``trg`` is extracted with the kit's rules, and ``trg_eco``, ``trg_eco2`` and
+``trg_eco3`` with a copy whose Metal1 to Metal5 capacitance is raised by 12%
 (``build/eco/kit/rcx/``). Each ECO reports its count of changed instances, the
 kit-update ECO against the base in ``build/eco/changes.rpt`` and the
 pulse-width ECO against ``trg_eco`` in ``build/eco2/changes.rpt`` (140 added
-and 64 removed of 35,204, run 08).
+and 64 removed of 35,204, run 08) and the spare cells against ``trg_eco2`` in
+``build/eco3/changes.rpt`` (980 added, none removed, resized or moved, of
+35,280, run 10).
 
 The Liberty views cover ``func`` only, so shift is timed with the netlist,
 SPEF and shift SDC. Both SDC files source the sign-off command's
@@ -646,6 +658,13 @@ optimistic.
      -
      - +0.0
      - +0.0
+   * - ``trg_eco3``
+     - slow, typical, fast
+     -
+     -
+     -
+     - +0.0
+     - +0.0
 
 The 1.0 figures are ``make check-views-LEVEL`` on the views of release 1.0
 (commit e5d59d0), which had no early view. The figures of the late and early
@@ -661,10 +680,258 @@ the inputs are check arcs, which ``-cell_delay`` does not derate. Two
 register, so no view states them, and the top must bound ``rst_smp_n`` as the
 block's SDC does.
 
+Spare cells
+-----------
+
+From ``trg_eco3`` on, the block carries spare cells for later changes in metal
+and vias only. They are grouped in 34 islands and eight ring sets. An island
+holds four ``sg13g2_sdfrbpq_1``, four ``sg13g2_mux2_2``, two each of
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2`` and ``sg13g2_buf_4``,
+and one each of ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1`` and
+``sg13g2_xnor2_1``. One of its buffers (``spare_``\ *set*\ ``_clock``) is the
+clock leaf of its flops. A ring set holds two ``sg13g2_sdfrbpq_2`` and two
+``sg13g2_mux2_2`` with an ``sg13g2_inv_2`` as clock leaf, so that its flops are
+falling-edge registers like the SRAM input registers. Every spare input is
+tied low by ``sg13g2_tielo`` cells and every spare reset high by
+``sg13g2_tiehi`` cells, at most eight pins to a tie. The spare flops are on
+the scan chains, which makes the longest chain 574 flops (chain 14), so a load
+takes 574 cycles (23.0 us at 25 MHz). Instance names begin with ``spare_`` and
+the set's name, followed by the cell's role and index (``flop``, ``mux``,
+``nand``, ``nor``, ``aoi``, ``oai``, ``xor``, ``xnor``, ``inv``, ``buf``,
+``clock``, ``tielo``, ``tiehi``). Ten sets have a clock feed
+(``spare_``\ *set*\ ``_feed``) and 22 a scan-enable buffer
+(``spare_``\ *set*\ ``_enable``), which are part of the clock and scan trees and
+are not spares.
+
+.. list-table:: Spare sets of ``trg_eco3`` (run 10), centres in um from the die's lower left corner
+   :header-rows: 1
+   :widths: 16 18 12 12 42
+
+   * - set
+     - clock, edge
+     - x
+     - y
+     - place
+   * - ``band00``
+     - ``clk_smp``, rise
+     - 151
+     - 325
+     - band, column 0 from the west, row 0 from the south
+   * - ``band01``
+     - ``clk_smp``, rise
+     - 142
+     - 566
+     - band, column 0 from the west, row 1 from the south
+   * - ``band02``
+     - ``clk_smp``, rise
+     - 171
+     - 796
+     - band, column 0 from the west, row 2 from the south
+   * - ``band03``
+     - ``clk_smp``, rise
+     - 131
+     - 953
+     - band, column 0 from the west, row 3 from the south
+   * - ``band10``
+     - ``clk_smp``, rise
+     - 429
+     - 294
+     - band, column 1 from the west, row 0 from the south
+   * - ``band11``
+     - ``clk_smp``, rise
+     - 407
+     - 565
+     - band, column 1 from the west, row 1 from the south
+   * - ``band12``
+     - ``clk_smp``, rise
+     - 471
+     - 755
+     - band, column 1 from the west, row 2 from the south
+   * - ``band13``
+     - ``clk_smp``, rise
+     - 389
+     - 965
+     - band, column 1 from the west, row 3 from the south
+   * - ``band20``
+     - ``clk_smp``, rise
+     - 728
+     - 356
+     - band, column 2 from the west, row 0 from the south
+   * - ``band21``
+     - ``clk_smp``, rise
+     - 727
+     - 564
+     - band, column 2 from the west, row 1 from the south
+   * - ``band22``
+     - ``clk_smp``, rise
+     - 748
+     - 737
+     - band, column 2 from the west, row 2 from the south
+   * - ``band23``
+     - ``clk_smp``, rise
+     - 729
+     - 1036
+     - band, column 2 from the west, row 3 from the south
+   * - ``band30``
+     - ``clk_smp``, rise
+     - 1027
+     - 285
+     - band, column 3 from the west, row 0 from the south
+   * - ``band31``
+     - ``clk_smp``, rise
+     - 1015
+     - 535
+     - band, column 3 from the west, row 1 from the south
+   * - ``band32``
+     - ``clk_smp``, rise
+     - 1058
+     - 776
+     - band, column 3 from the west, row 2 from the south
+   * - ``band33``
+     - ``clk_smp``, rise
+     - 1027
+     - 1026
+     - band, column 3 from the west, row 3 from the south
+   * - ``band40``
+     - ``clk_smp``, rise
+     - 1315
+     - 325
+     - band, column 4 from the west, row 0 from the south
+   * - ``band41``
+     - ``clk_smp``, rise
+     - 1277
+     - 566
+     - band, column 4 from the west, row 1 from the south
+   * - ``band42``
+     - ``clk_smp``, rise
+     - 1305
+     - 764
+     - band, column 4 from the west, row 2 from the south
+   * - ``band43``
+     - ``clk_smp``, rise
+     - 1315
+     - 976
+     - band, column 4 from the west, row 3 from the south
+   * - ``band50``
+     - ``clk_smp``, rise
+     - 1604
+     - 325
+     - band, column 5 from the west, row 0 from the south
+   * - ``band51``
+     - ``clk_smp``, rise
+     - 1604
+     - 544
+     - band, column 5 from the west, row 1 from the south
+   * - ``band52``
+     - ``clk_smp``, rise
+     - 1604
+     - 813
+     - band, column 5 from the west, row 2 from the south
+   * - ``band53``
+     - ``clk_smp``, rise
+     - 1604
+     - 983
+     - band, column 5 from the west, row 3 from the south
+   * - ``band60``
+     - ``clk_smp``, rise
+     - 1892
+     - 325
+     - band, column 6 from the west, row 0 from the south
+   * - ``band61``
+     - ``clk_smp``, rise
+     - 1892
+     - 544
+     - band, column 6 from the west, row 1 from the south
+   * - ``band62``
+     - ``clk_smp``, rise
+     - 1892
+     - 764
+     - band, column 6 from the west, row 2 from the south
+   * - ``band63``
+     - ``clk_smp``, rise
+     - 1892
+     - 983
+     - band, column 6 from the west, row 3 from the south
+   * - ``corner_sw``
+     - ``clk_smp``, rise
+     - 57
+     - 123
+     - corner strip west of macro 1
+   * - ``corner_nw``
+     - ``clk_smp``, rise
+     - 57
+     - 1185
+     - corner strip west of macro 0
+   * - ``corner_se``
+     - ``clk_smp``, rise
+     - 1995
+     - 123
+     - corner strip east of macro 7
+   * - ``corner_ne``
+     - ``clk_smp``, rise
+     - 1995
+     - 1185
+     - corner strip east of macro 6
+   * - ``gap_west``
+     - ``hclk``, rise
+     - 989
+     - 1190
+     - north gap, west side
+   * - ``gap_east``
+     - ``hclk``, rise
+     - 1064
+     - 1160
+     - north gap, east side
+   * - ``ring0``
+     - ``clk_smp``, fall
+     - 328
+     - 1064
+     - pin edge of macro 0
+   * - ``ring1``
+     - ``clk_smp``, fall
+     - 324
+     - 232
+     - pin edge of macro 1
+   * - ``ring2``
+     - ``clk_smp``, fall
+     - 752
+     - 1061
+     - pin edge of macro 2
+   * - ``ring3``
+     - ``clk_smp``, fall
+     - 752
+     - 232
+     - pin edge of macro 3
+   * - ``ring4``
+     - ``clk_smp``, fall
+     - 1288
+     - 1062
+     - pin edge of macro 4
+   * - ``ring5``
+     - ``clk_smp``, fall
+     - 1319
+     - 234
+     - pin edge of macro 5
+   * - ``ring6``
+     - ``clk_smp``, fall
+     - 1724
+     - 1066
+     - pin edge of macro 6
+   * - ``ring7``
+     - ``clk_smp``, fall
+     - 1755
+     - 233
+     - pin edge of macro 7
+
+Fill is plain filler cells and belongs to the base layers from this level on,
+so a metal-only change must leave every filler where it is. The spares add
+973 cells and 19,565 um2 (2.4% of the cell area) to ``trg_eco2``, and no other
+cell moved, changed size or was removed (run 10).
+
 What the block does not check
 -----------------------------
 
-Sign-off of runs 05, 06 and 08 passed every check that it ran. It left out the following,
+Sign-off of runs 05, 06, 08 and 10 passed every check that it ran. It left out the following,
 and the chip must cover them at its level:
 
 - The SRAMs are black boxes in DRC and LVS. Only their edges and their layout

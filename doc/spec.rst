@@ -1032,6 +1032,130 @@ scan wire and makes the chain 562 flops long. They hang on five ungated leaf
 nets of the east register tree, none above a fanout of 8 afterwards, and no
 leaf buffer had to be cloned.
 
+Spare cells
+-----------
+
+Once the base layers of ``trg_eco2`` are on masks, a fix can change only metal
+and vias, and that needs cells already in place that nothing uses. Level
+``trg_eco3`` is the routed ``trg_eco2`` database with spare cells added and
+nothing else changed. Its function, RTL, testbench and synthesized netlist
+are those of ``trg_eco2``, and the chip is built with it.
+
+The design case is a change of up to four registers with their hold muxes and
+about fifteen other gates in one island, or twice that in two neighbouring
+islands. A change the size of functional ECO 2 (twelve registers, 122 cells)
+does not fit and stays a base-layer change.
+
+.. list-table:: Spare set of one island
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - register with reset and scan, stands in for any rising-edge register
+   * - ``sg13g2_mux2_2``
+     - 4
+     - hold mux of an enable register, read-back select
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - decode
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - complex gates
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - compare, polarity
+   * - ``sg13g2_inv_2``
+     - 2
+     -
+   * - ``sg13g2_buf_4``
+     - 2
+     - the island's clock leaf and a repeater
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - as needed
+     - input ties, at most 8 pins each
+
+There are 34 islands. 28 lie on a regular 7 x 4 grid over the band between
+the macro rows, one lies at the centre of each corner strip beside the outer
+macros, and one lies on each side of the north gap. The band and corner
+islands have ``clk_smp`` flops, the two gap islands ``hclk`` flops for the
+bridge. A falling-edge SRAM input register cannot be replaced by a
+rising-edge spare, because its hold slack on the SRAM's own edge would be
+about 0.3 - 1.02 - 0.05 = -0.77 ns. Each ring therefore also has a set of two
+``sg13g2_sdfrbpq_2`` and two ``sg13g2_mux2_2`` beside the pin-edge centre of its
+macro, clocked by an inverter of its own on the ungated register tree, so that
+the two flops are falling-edge registers inside the falling-edge window.
+
+Every spare logic input is tied low and every spare flop's reset is tied
+high. No spare output drives anything but a flop's own scan output. The spare
+flops are full members of scan, stitched into the nearest chain of their clock
+and edge (chain 0 for ``hclk``, chain 1 for the ring sets, chains 2 to 15 for
+the other islands) with scan enable on ``scan_en``, so that a later change
+that uses one edits neither scan nor the clock tree. Instance names begin with
+``spare_`` and carry the island's name (``band``\ *column*\ *row*, ``corner_sw``,
+``corner_nw``, ``corner_se``, ``corner_ne``, ``gap_west``, ``gap_east`` and
+``ring0`` to ``ring7``), followed by the cell's role and index, for example
+``spare_band31_flop2`` or ``spare_ring4_mux1``.
+
+``make eco3`` runs these stages on the ``trg_eco2`` database as make rebuilds
+it, each again only when the digest of its inputs changes:
+
+#. ``eco/eco3_spares.tcl`` creates the islands and ring sets, ties their
+   inputs, hangs each set's flops on its own clock leaf, joins their scan
+   enable, stitches them into the chains, and legalizes them with every cell
+   of ``trg_eco2`` locked.
+#. ``eco/eco2_route.tcl`` routes the new and changed nets incrementally with
+   the trunk's non-default-rule nets held, and Metal4 and Metal5 closed over
+   the macros while it runs. ``eco/eco_finish.tcl`` fills, checks for open
+   nets and writes the database, followed by the flow's final report and GDS.
+   A violation left by the router stops the stage.
+#. An after-report extracts with the updated rules, times both modes, runs
+   the clock check with the spare sinks listed, the spare check
+   (``scripts/check_spares.tcl``) and the change count against ``trg_eco2``.
+
+Island centres. Each island starts from its grid point and moves by up to
+60 um to the 30 um square with the least cell area, at a place from which
+every register of its domain that is nearest to it lies within 290 um. At
+the band's average density of about 43% a fixed point often lands in a full
+region, and legalization then spreads the island over twice the plan's 30 um.
+The search also pulls the island below the north gap toward the gap, where
+the reset synchronizer and the bridge's ``clk_smp`` side sit 328 um from the
+grid point. A ring set moves by up to 20 um along its macro's pin edge.
+
+Clock leaves. Each island's flops hang on a ``sg13g2_buf_4`` of the island
+that joins the parent net of the nearest ungated leaf buffer of its domain,
+provided that parent has a fanout below 8 and is no tap, trunk or
+non-default-rule net. No existing leaf gains load. Where no such leaf lies
+within 150 um, which is the case for the corner islands, the east band and
+two rings, a long stub on a leaf's parent would slow that parent's other
+leaves and clock the island late. A copy of the parent's own driver
+(``spare_``\ *island*\ ``_feed``) then joins the net above it and feeds
+the island's leaf. The only ungated net
+of a ring's own inverted branch lies ahead of its launch gate and is clocked
+about 0.4 ns before the falling-edge sinks. A ring set's clock leaf is
+therefore an ``sg13g2_inv_2`` made in the same way from a rising-edge leaf.
+
+Scan enable. Each spare flop joins the nearest net of the ``scan_en`` tree with
+room within 60 um. Where there is none, the set gets an
+``sg13g2_buf_2`` (``spare_``\ *island*\ ``_enable``) on the nearest such net,
+the enable nets of earlier islands included. A corner island's buffer sits in
+the band 50 um below its strip, so that its output runs straight up the
+strip.
+
+Scan. Each set's flops go into the link of a chain of their clock and edge
+that a walk through them lengthens least, with each spare flop already in a
+chain counted as 10 um of wire, so that no chain takes most of them. The
+chain balance of the floorplan check counts the spare flops apart.
+
+Fill. The fill is plain filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``,
+``sg13g2_fill_4`` and ``sg13g2_fill_8``), about 91,000 of them in run 10. Their
+layout occupies NWell, pSD, Activ, GatPoly and Cont, with Metal1 for the rails. From
+``trg_eco3`` on every filler is part of the base layers, so a later
+metal-only change must keep every filler where it is and may not add or remove
+one.
+
 Sizing parameter NUM_TERMS
 --------------------------
 

@@ -28,8 +28,47 @@ rcx = "$rules"
 [frozen]
 start = "$start/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
-except = ["spare_*"]
-reason = "spare cells are added to the routed trg_eco2 database with every start cell locked; the spares, their ties, clock leaves and feeds and scan-enable buffers are named spare_* and are the only cells that differ"
+# The registers listed after the spares are the start flops that follow an inserted set in its scan chain. Their
+# scan input now comes from the set's last spare flop, which is the only change to their logic.
+except = [
+  "spare_*",
+  "g_lane[0].u_lane.history[46]",
+  "g_lane[10].u_lane.g_term[1].polarity_bits[5]",
+  "g_lane[10].u_lane.sample_s1[9]",
+  "g_lane[10].u_lane.sample_s2[7]",
+  "g_lane[13].u_lane.cfg_rdata[6]",
+  "g_lane[13].u_lane.run_length[6]",
+  "g_lane[15].u_lane.g_term[1].polarity_bits[1]",
+  "g_lane[15].u_lane.history[17]",
+  "g_lane[1].u_lane.dvdt_s2",
+  "g_lane[1].u_lane.ovr_s1",
+  "g_lane[3].u_lane.g_term[1].care_bits[1]",
+  "g_lane[3].u_lane.history[47]",
+  "g_lane[3].u_lane.sample_s2[10]",
+  "g_lane[5].u_lane.level_low[4]",
+  "g_lane[5].u_lane.run_length[7]",
+  "g_lane[8].u_lane.ovr_s1",
+  "g_lane[9].u_lane.g_term[3].care_bits[1]",
+  "g_ring[0].u_ring.sram_din[13]",
+  "g_ring[1].u_ring.sram_addr[5]",
+  "g_ring[1].u_ring.write_data[6]",
+  "g_ring[2].u_ring.sram_din[11]",
+  "g_ring[3].u_ring.sram_addr[6]",
+  "g_ring[4].u_ring.sram_din[24]",
+  "g_ring[6].u_ring.post_active",
+  "g_ring[6].u_ring.sram_din[14]",
+  "g_ring[6].u_ring.write_data[2]",
+  "g_ring[6].u_ring.write_pointer[4]",
+  "g_ring[7].u_ring.read_data[30]",
+  "g_ring[7].u_ring.sram_din[0]",
+  "g_ring[7].u_ring.sram_din[20]",
+  "u_ahb.hrdata[11]",
+  "u_ahb.hrdata[7]",
+  "u_readout.g_skid[1].stored_data[37]",
+  "u_readout.rd_data[32]",
+  "u_sequencer.cfg_rdata[28]"
+]
+reason = "spare cells are added to the routed trg_eco2 database with every start cell locked; the spares, their ties, clock leaves and feeds and scan-enable buffers are named spare_*, and the listed registers take their scan input from the spare flops stitched in before them"
 
 [[rebuilt]]
 committed = "views/trg_eco3/trg_top.lef"

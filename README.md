@@ -3,16 +3,19 @@
 Mariazell-TRG is the trigger matrix and pre-trigger history buffer of a 16-channel transient recorder. It takes
 sixteen 12-bit ADC channels at 120 MHz, detects six events on each, combines them with an external trigger into one
 trigger, and keeps the last 512 samples of every channel in eight SRAM ring buffers that drain on a 64-bit stream.
-It is one flat block on IHP SG13G2 with about 35,000 standard cells, delivered at three levels: the base `trg`;
+It is one flat block on IHP SG13G2 with about 35,000 standard cells, delivered at four levels: the base `trg`;
 `trg_eco`, the base's routed database after the kit update (delay cells and the drive-1 buffer banned, Metal1 to
-Metal5 capacitance raised by 12%) taken as an ECO; and `trg_eco2`, a functional ECO on that database that makes the
-`trig_out` pulse 1 to 16 cycles wide (register `TRIG_WIDTH`) and takes back its thinnest margins. The chip is built
-with `trg_eco2`.
+Metal5 capacitance raised by 12%) taken as an ECO; `trg_eco2`, a functional ECO on that database that makes the
+`trig_out` pulse 1 to 16 cycles wide (register `TRIG_WIDTH`) and takes back its thinnest margins; and `trg_eco3`,
+the routed `trg_eco2` database with spare-cell islands for later changes in metal and vias only, and the same
+function. The chip is built with `trg_eco3`.
 
 The ports and registers are specified in `doc/interface.rst`, the implementation in `doc/spec.rst`, the design
 review in `doc/design_review.rst`, and what chip integration receives in `doc/integration.rst`.
 
-![Layout of the trg_eco2 block, run 08](runs/layout_trg_eco2.png)
+![Layout of the trg_eco3 block, run 10](runs/layout_trg_eco3.png)
+
+![Spare cells of trg_eco3 (green) among the other cells, run 10](runs/spares_trg_eco3.png)
 
 ## Targets
 
@@ -87,6 +90,29 @@ Known weaknesses:
   and rips them up; both ECOs take the rule off those six nets while they route. Each ECO stops with an error if
   routing leaves any net open; no automatic reroute is attempted.
 - The SRAM macros are black boxes in DRC and LVS; density rules were not checked.
+
+## Spare cells and metal-only changes
+
+`trg_eco3` carries 34 spare islands and eight ring sets (`doc/spec.rst`, section Spare cells; positions in
+`doc/integration.rst`, section Spare cells). A later change that alters only metal and vias can use them as follows.
+
+It can:
+
+- add or replace up to four rising-edge registers with their hold muxes and about fifteen other gates in one island,
+  or twice that in two neighbouring islands, with NAND, NOR, AOI, OAI, XOR, XNOR, inverters and a drive-4 repeater;
+- add or replace up to two falling-edge SRAM input registers of one ring, each with a hold mux, from that ring's set;
+- change an `hclk` register of the bridge from one of the two north-gap islands;
+- use a spare flop as it stands for clock, scan and scan enable, since each spare flop already hangs on its set's
+  own clock leaf inside the clock window and sits on a scan chain;
+- give a spare flop the functional reset by moving its `RESET_B` from its tie to a reset net in metal.
+
+It cannot:
+
+- take a change the size of functional ECO 2 (twelve registers, 122 cells), which stays a base-layer change;
+- add a clock gate, a delay cell, a register with a new clock, or a drive above `sg13g2_buf_4` and
+  `sg13g2_sdfrbpq_2`; gating is built from the hold muxes;
+- move, add or remove any cell, filler included, because the fill is part of the base layers;
+- change scan order or the clock tree of any existing register.
 
 ## Building and testing
 
