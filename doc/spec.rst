@@ -1116,7 +1116,7 @@ it, each again only when the digest of its inputs changes:
    (``scripts/check_spares.tcl``) and the change count against ``trg_eco2``.
 
 Island centres. Each island starts from its grid point and moves by up to
-60 um to the 30 um square with the least cell area, at a place from which
+60 um in x and in y to the 30 um square with the least cell area, at a place from which
 every register of its domain that is nearest to it lies within 290 um. At
 the band's average density of about 43% a fixed point often lands in a full
 region, and legalization then spreads the island over twice the plan's 30 um.
@@ -1148,6 +1148,47 @@ Scan. Each set's flops go into the link of a chain of their clock and edge
 that a walk through them lengthens least, with each spare flop already in a
 chain counted as 10 um of wire, so that no chain takes most of them. The
 chain balance of the floorplan check counts the spare flops apart.
+
+Run 10 placed 973 spare cells of 19,565 um2 (2.4% of the cell area) and routed
+them with 7 antenna diodes. Nothing of ``trg_eco2`` moved, changed size or was
+removed. The costs and margins against ``trg_eco2`` are:
+
+.. list-table:: Spare cells, run 10 against run 08
+   :header-rows: 1
+
+   * - figure
+     - ``trg_eco2``
+     - ``trg_eco3``
+   * - worst setup slack, slow
+     - +0.317 ns
+     - +0.312 ns
+   * - worst hold slack
+     - +0.019 ns
+     - +0.020 ns
+   * - clk_smp insertion, slow / fast
+     - 2.307 / 0.952 ns
+     - 2.308 / 0.952 ns
+   * - clk_smp skew, slow / fast
+     - 0.535 / 0.204 ns
+     - 0.535 / 0.204 ns
+   * - spare sinks, slow / fast
+     -
+     - 1.808 to 2.086 / 0.778 to 0.879 ns
+   * - worst register distance to an island of its clock and edge
+     -
+     - 281.7 um (``clk_smp``), 126.4 um (``hclk``)
+   * - cell area
+     - 788,707 um2
+     - 808,310 um2
+   * - power on the workload
+     - 73.44 mW
+     - 74.75 mW
+   * - wire length
+     - 2,310,240 um
+     - 2,339,800 um
+   * - longest scan chain
+     - 562 flops
+     - 574 flops
 
 Fill. The fill is plain filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``,
 ``sg13g2_fill_4`` and ``sg13g2_fill_8``), about 91,000 of them in run 10. Their

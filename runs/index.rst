@@ -128,3 +128,66 @@ table.
      - 0
      - 787,375 / 787,377 / 788,707
      - r09_release_1_1.rst
+   * - 10a
+     - spare cells, first route
+     -
+     -
+     -
+     - 0
+     - 7 (Metal5 shorts)
+     -
+     - r10_spare_cells.rst
+   * - 10b
+     - spare cells, Metal5 capacity zero over the macros
+     -
+     -
+     -
+     - 0
+     - 2 (Metal5 shorts)
+     -
+     - r10_spare_cells.rst
+   * - 10c
+     - spare cells, Metal5 obstructed over the macros
+     -
+     -
+     -
+     - 0
+     - 27 (shorts in macro 0)
+     -
+     - r10_spare_cells.rst
+   * - 10d
+     - spare cells, corner enable from below its strip
+     -
+     -
+     -
+     - 0
+     - 10 (shorts in macro 6)
+     -
+     - r10_spare_cells.rst
+   * - 10e
+     - spare cells, Metal4 and Metal5 obstructed
+     -
+     -
+     -
+     - 0
+     - 52, stopped
+     -
+     - r10_spare_cells.rst
+   * - 10f
+     - spare cells, corner sets stitched behind band sets; one set before the clock window
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - r10_spare_cells.rst
+   * - 10
+     - spare cells on run 08, GDS and full sign-off (updated kit)
+     - +0.312 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0
+     - 808,310
+     - r10_spare_cells.rst

@@ -45,6 +45,12 @@ any route:
 Route
 -----
 
+Before the detailed route of run 10b the placed spares were drawn with
+OpenROAD's ``save_image`` (the picture beside this record shows the routed
+level) and globally routed alone in a scratch session. The global route of
+the 447 new nets reported no overflow on any layer, and the islands lie in the
+gaps of the band's cells, the east ones in empty rows.
+
 .. list-table::
    :header-rows: 1
 

@@ -20,34 +20,37 @@ review in `doc/design_review.rst`, and what chip integration receives in `doc/in
 ## Targets
 
 At the slow corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner. The base column comes from
-run 05 (database built from commit 533d63b, which both releases rebuild unchanged), the kit-update column from
-run 06 (`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24) and the pulse-width column from run 08
-(`runs/r08_pulse_width_eco.rst`, scripts of commit 5e1f2a3), each read by its full sign-off run and the own checks
-on sign-off's extraction. Both ECO levels are extracted with the updated rules.
+run 05 (database built from commit 533d63b, which every release rebuilds unchanged), the kit-update column from
+run 06 (`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24), the pulse-width column from run 08
+(`runs/r08_pulse_width_eco.rst`, scripts of commit 5e1f2a3) and the spare-cell column from run 10
+(`runs/r10_spare_cells.rst`, scripts of commit 791aca2), each read by its full sign-off run and the own checks on
+sign-off's extraction. The ECO levels are extracted with the updated rules.
 
-| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | source |
-| --- | --- | --- | --- | --- | --- |
-| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | signoff slack |
-| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | signoff slack |
-| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | signoff slack |
-| clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | in the SDC | signoff sdc |
-| input and output delays | as specified per port | met | met | met | signoff slack and sdc |
-| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | scripts/clock_latency.tcl |
-| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | scripts/clock_latency.tcl |
-| trigger latency | at most 9 cycles | 8 cycles | 8 cycles | 8 cycles | testbench, every run |
-| freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | signoff slack |
-| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | scripts/hold_buffers.tcl |
-| banned cells | none after the kit update | 0 | 0 | 0 | scripts/count_banned.tcl |
-| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | signoff ir |
-| throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | testbench, workload run |
-| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | eco/count_changes.tcl |
-| `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | testbench |
-| SRAM input slew | macro limit (5% under for `trg_eco2`) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | signoff electrical |
+| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | `trg_eco3` (run 10) | source |
+| --- | --- | --- | --- | --- | --- | --- |
+| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | met | signoff slack |
+| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | +0.312 ns | signoff slack |
+| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | +0.020 ns | signoff slack |
+| clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | in the SDC | in the SDC | signoff sdc |
+| input and output delays | as specified per port | met | met | met | met | signoff slack and sdc |
+| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | 2.308 / 0.952 ns | scripts/clock_latency.tcl |
+| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | scripts/clock_latency.tcl |
+| trigger latency | at most 9 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | testbench, every run |
+| freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | met | signoff slack |
+| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | 0.78% | scripts/hold_buffers.tcl |
+| banned cells | none after the kit update | 0 | 0 | 0 | 0 | scripts/count_banned.tcl |
+| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | signoff ir |
+| throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | 16 | testbench, workload run |
+| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | added 980, removed 0, resized 0, moved 0 of 35,280 against `trg_eco2` (2.78%) | eco/count_changes.tcl |
+| `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | as `trg_eco2` | testbench |
+| SRAM input slew | macro limit (5% under from `trg_eco2` on) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | 0.54 ns | signoff electrical |
 
 Size and cost: 35,204 placed standard cells at the base (787,375 um2) with NUM_TERMS 6, die 2054.40 x 1300.32 um
-(2.671 mm2) at every level. Power on the workload is 72.5 mW at the base and 73.4 mW at both ECO levels. The
-kit-update ECO added 1.8 um2 of cell area (one resized flop). The pulse-width ECO added 140 cells and removed 64,
-for 1,330 um2 more (787,377 to 788,707 um2) and 0.08 mW (73.36 to 73.44 mW in sign-off's power check).
+(2.671 mm2) at every level. Power on the workload is 72.5 mW at the base, 73.4 mW at `trg_eco` and `trg_eco2`, and
+74.7 mW at `trg_eco3`. The kit-update ECO added 1.8 um2 of cell area (one resized flop). The pulse-width ECO added
+140 cells and removed 64, for 1,330 um2 more (787,377 to 788,707 um2) and 0.08 mW (73.36 to 73.44 mW in sign-off's
+power check). The spare cells added 973 cells and 7 antenna diodes, for 19,603 um2 more (808,310 um2), 1.31 mW
+(74.75 mW) and 29.6 mm of wire (2,339,800 um, +1.3%); no cell of `trg_eco2` moved, changed size or was removed.
 
 ## Status
 
@@ -75,9 +78,10 @@ Known weaknesses:
 - The pulse-width ECO changed 0.58% of the cells against the plan's expectation of under 0.5% (the limit is 10%),
   because each of the four read-back bits of the bridge is an OR of about 20 registers that the cone copy duplicates
   in full.
-- Margins on `trg_eco2` (run 08): clk_smp skew 0.535 ns at the slow corner (0.065 ns left); the lowest hold slack,
-  +0.019 ns, is the shift-mode path of `rst_smp_n` into the reset synchronizer, which no ECO touched. The SRAM input
-  slews are at least 8.9% under the macro's limit. On `trg_eco` the thin margins of release 1.0 remain (hold
+- Margins on `trg_eco3` (run 10) and `trg_eco2` (run 08): clk_smp skew 0.535 ns at the slow corner (0.065 ns
+  left); the lowest hold slack, +0.020 ns (+0.019 ns on `trg_eco2`), is the shift-mode path of `rst_smp_n` into the
+  reset synchronizer, which no ECO touched. The SRAM input slews are at least 8.9% under the macro's limit. On
+  `trg_eco` the thin margins of release 1.0 remain (hold
   +0.003 ns, SRAM input slew 0.594 ns against 0.5952 ns), since its database does not change.
 - The low time between two pulses is derived as at least 18 - W cycles for any `hclk`; the bench runs `hclk` at
   50 MHz only and measures 16 cycles at W = 16, so the derived bound itself is not reached in simulation.
@@ -87,8 +91,18 @@ Known weaknesses:
   of `trg_eco2` at the slow corner. The output slew tables and clock tree arcs of both views are those of
   `write_timing_model` and are not checked.
 - A router started on a routed database reads the clock trunk's non-default-rule wires as too close to themselves
-  and rips them up; both ECOs take the rule off those six nets while they route. Each ECO stops with an error if
-  routing leaves any net open; no automatic reroute is attempted.
+  and rips them up; every ECO takes the rule off those six nets while it routes. Each ECO stops with an error if
+  routing leaves any net open, and the spare-cell route also on any violation the router leaves; no automatic
+  reroute is attempted. The spare-cell route closes Metal5 over the macros while it runs, because the router
+  otherwise ran long nets across them and left shorts to the straps (runs 10a to 10e). It reuses the
+  pulse-width ECO's route script, whose log lines therefore begin with `eco2 route`.
+- Spare cells (run 10): sign-off's frozen logic check names 35 start flops whose scan input now comes from a stitched
+  spare set; they are listed under `[frozen]` `except` with that reason. The ring sets are clocked by an inverter of
+  their own on the register tree and not, as the plan had it, on their ring's inverted branch, which is clocked
+  0.4 ns before the falling-edge window. Ten sets need a copy of a clock buffer as a feed, 22 a scan-enable buffer.
+  No register lies in a corner strip, so the four corner islands cover nothing today. 15 of the 34 islands spread
+  over more than 35 um (widest 51.8 x 30.2 um) against the plan's 30 um. The spare cells' own function is tested by
+  nothing, since nothing drives them.
 - The SRAM macros are black boxes in DRC and LVS; density rules were not checked.
 
 ## Spare cells and metal-only changes
@@ -117,7 +131,8 @@ It cannot:
 ## Building and testing
 
 `make ci` is the test command. It runs `signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants`, the
-lock check of `trg_eco`, the patched copy's lock, design and bench checks (`signoff/trg_eco2.toml`), the flow through
+lock check of `trg_eco`, the patched copy's lock, design and bench checks (`signoff/trg_eco2.toml`), the lock check
+of `trg_eco3`, the flow through
 global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or a broken
 supply), `signoff run --early` of `trg` and `trg_eco` on the placed database and of `trg_eco2` on its synthesized
 netlist, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. The
@@ -125,26 +140,31 @@ build folder `build/` can be a link to a cache.
 
 `make final` builds the base to GDS. `make eco` derives the updated kit (`eco/kit_update.py`: banned cells found in
 the installed Liberty, extraction rules and layer RC with Metal1 to Metal5 capacitance x1.12), reports what the
-unchanged base misses under it, runs the ECO on the base's routed database, and reports and counts again.
-`make eco2` copies `rtl/`, `model/` and `tb/` to `build/eco2/src` and applies the patches in `eco/`, synthesizes the
-copy, and runs the pulse-width ECO on the `trg_eco` database: cone copy, scan and clock (`eco/eco2_patch.tcl`),
-margins (`eco/eco2_margins.tcl`), incremental route, fill and GDS, then an after-report with the new sinks and the
-change count. `make views` writes the hand-off views of every level to `build/views/LEVEL` (GDS, LEF, a late and
-an early Liberty view and SPEF per corner, netlist, SDC of each mode); the LEF and Liberty files are committed under
-`views/` and held to the build by sign-off's rebuilt check, and `make check-views` compares every port arc of the
-committed late and early Liberty views with flat timing of each level's database. The top reads the late view of a
-corner with `read_liberty -max` and the early view with `read_liberty -min`, and applies no derate of its own to the
-block (*Mariazell-TRG integration notes*, section Accuracy of the Liberty views). `make signoff` rebuilds all three levels from a clean build, runs
-the sign-off command on each level and then the project's own checks (`make checks`) on each database: clock
-insertion delay and skew at every corner and mode (with the new sinks of `trg_eco2` listed), hold-buffer area and
-banned cells, a scan shift simulation through all 16 chains, a four-state reset simulation, and the floorplan check,
-and finally `make check-views`. `make signoff RELEASE=1` runs sign-off with `--release`.
+unchanged base misses under it, runs the ECO on the base's routed database, and reports and counts again. `make
+eco2` copies `rtl/`, `model/` and `tb/` to `build/eco2/src` and applies the patches in `eco/`, synthesizes the copy,
+and runs the pulse-width ECO on the `trg_eco` database: cone copy, scan and clock (`eco/eco2_patch.tcl`), margins
+(`eco/eco2_margins.tcl`), incremental route, fill and GDS, then an after-report with the new sinks and the change
+count. `make eco3` adds the spare cells to the `trg_eco2` database (`eco/eco3_spares.tcl`), routes, fills and writes
+the GDS, then reports both modes, the clock check with the spare sinks listed, the spare check
+(`scripts/check_spares.tcl`, also `make check-spares`) and the change count. `make views` writes the hand-off views
+of every level to `build/views/LEVEL` (GDS, LEF, a late and an early Liberty view and SPEF per corner, netlist, SDC
+of each mode); the LEF and Liberty files are committed under `views/` and held to the build by sign-off's rebuilt
+check, and `make check-views` compares every port arc of the committed late and early Liberty views with flat timing
+of each level's database. The top reads the late view of a corner with `read_liberty -max` and the early view with
+`read_liberty -min`, and applies no derate of its own to the block (*Mariazell-TRG integration notes*, section
+Accuracy of the Liberty views). `make signoff` rebuilds all four levels from a clean build, runs the sign-off
+command on each level and then the project's own checks (`make checks`) on each database: clock insertion delay and
+skew at every corner and mode (with the new sinks of `trg_eco2` and the spare flops of `trg_eco3` listed),
+hold-buffer area and banned cells, a scan shift simulation through all 16 chains, a four-state reset simulation, and
+the floorplan check, the spare check on `trg_eco3`, and finally `make check-views`. `make signoff RELEASE=1` runs
+sign-off with `--release`.
 
 ## Tools
 
-- `signoff`, the installed sign-off command. Only its verdict SIGNOFF PASS, at each of the levels `trg`, `trg_eco`
-  and `trg_eco2`, counts as signed off. The project writes no copy of its checks.
+- `signoff`, the installed sign-off command. Only its verdict SIGNOFF PASS, at each of the levels `trg`, `trg_eco`,
+  `trg_eco2` and `trg_eco3`, counts as signed off. The project writes no copy of its checks.
 - OpenROAD-flow-scripts, with the project's own Tcl hooks in `flow/` and the ECO in `eco/`.
 - Yosys, with its built-in slang frontend.
 - Verilator and Icarus Verilog.
-- KLayout (the layout picture is drawn by `scripts/layout_picture.py`).
+- KLayout (the layout picture is drawn by `scripts/layout_picture.py`); the picture of the spare cells is OpenROAD's
+  `save_image` with the spares highlighted.
