@@ -1107,7 +1107,7 @@ it, each again only when the digest of its inputs changes:
    enable, stitches them into the chains, and legalizes them with every cell
    of ``trg_eco2`` locked.
 #. ``eco/eco2_route.tcl`` routes the new and changed nets incrementally with
-   the trunk's non-default-rule nets held, and Metal4 and Metal5 closed over
+   the trunk's non-default-rule nets held, and Metal5 closed over
    the macros while it runs. ``eco/eco_finish.tcl`` fills, checks for open
    nets and writes the database, followed by the flow's final report and GDS.
    A violation left by the router stops the stage.
