@@ -191,3 +191,12 @@ table.
      - 0
      - 808,310
      - r10_spare_cells.rst
+   * - 11
+     - release 1.2, four levels from a clean checkout with the locked limits
+     - +0.460 / +0.320 / +0.317 / +0.312 (sign-off)
+     - 0
+     - +0.004 / +0.003 / +0.019 / +0.020 (sign-off)
+     - 0
+     - 0
+     - 787,375 / 787,377 / 788,707 / 808,310
+     - r11_release_1_2.rst

@@ -54,19 +54,22 @@ power check). The spare cells added 973 cells and 7 antenna diodes, for 19,603 u
 
 ## Status
 
-Release 1.1 is commit ae9d008. From a fresh clone of it with an empty build folder, `make signoff RELEASE=1`
-rebuilt all three levels in 83 minutes and gave SIGNOFF PASS with the release bars for `trg` (30 checks passed),
-`trg_eco` (31) and `trg_eco2` (31), and every own check and the views check passed on every database
-(`runs/r09_release_1_1.rst`). The rebuilt databases equal those of runs 05, 06 and 08. The clone had no copy of the
-locked limits beside it, so sign-off's lock check was not applicable there; it passed on the same limits in the
-working checkout and in CI. Release 1.0 is commit ec5ea24 (`runs/r07_release_1_0.rst`).
+Release 1.2 is commit 4433272. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
+the locked limits beside it, `make signoff RELEASE=1` rebuilt all four levels in 123 minutes and gave SIGNOFF PASS
+with the release bars for `trg` (31 checks passed), `trg_eco` (32), `trg_eco2` (32) and `trg_eco3` (32), sign-off's
+lock check included, and every own check, the spare check and the views check passed on every database
+(`runs/r11_release_1_2.rst`). The rebuilt databases equal those of runs 05, 06, 08 and 10. Release 1.1 is commit
+ae9d008 (`runs/r09_release_1_1.rst`, run without the locked limits beside the clone, so its lock check was not
+applicable), and release 1.0 is commit ec5ea24 (`runs/r07_release_1_0.rst`).
 
-`trg_eco2` gave SIGNOFF PASS (31 checks) in run 08, and every own check passed on its database. The proof in
-`eco/eco2_cones.py` found eleven changed registers in the bridge and the readout and twelve new ones, whose fan-in
-cones were copied from the patched netlist into the `trg_eco` database. The new flops are scan flops in chain 13 and
-hang on ungated east leaf nets, each new sink inside the window of the others. Sign-off's frozen check holds the
-outline, pins and pin order of `trg_eco`. Nothing stands in `signoff/pending`. The block is flat, so flat timing
-across a hierarchy has nothing to cover.
+`trg_eco3` adds 34 spare islands and eight falling-edge ring sets (973 cells) to the routed `trg_eco2` database with
+every start cell locked, and its function, RTL and synthesized netlist are those of `trg_eco2`. Sign-off's frozen
+check holds the outline, pins, pin order, placement, clock tree and logic of `trg_eco2`, with the spares and the 35
+flops whose scan input now comes from a spare listed as exceptions. Every spare sink arrives inside the existing
+clock window, and insertion delay and skew are those of `trg_eco2` (run 10). `trg_eco2` (run 08) added the
+`TRIG_WIDTH` register by a cone copy from the patched netlist. Each level has a late and an early Liberty view per
+corner, so the top needs no block-specific derate. Nothing stands in `signoff/pending`. The block is flat, so flat
+timing across a hierarchy has nothing to cover.
 
 Known weaknesses:
 
