@@ -146,9 +146,10 @@ include eco/eco3.mk
 include eco/eco4.mk
 include eco/eco4_checks.mk
 include eco/masks.mk
+include deep/deep.mk
 
-# continuous integration: function of the base and of the patched copy, the flow through global placement, early
-# sign-off of every level and the floorplan check
+# continuous integration: function of the base and of the patched copies, the flow through global placement, early
+# sign-off of every level and the floorplan check, for the base and for the derivative
 ci:
 	signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	signoff run signoff/trg_eco.toml --only lock --out build/signoff/ci_lock_eco
@@ -163,6 +164,12 @@ ci:
 	signoff run signoff/trg_eco2.toml --early $(ECO2_RESULTS)/1_2_yosys.v --out build/signoff/ci_early_eco2
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
 		CHECK_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(RESULTS)/2_floorplan.sdc
+	$(MAKE) deep-src
+	signoff run signoff/trg_deep.toml --only lock,design,bench --out build/signoff/ci_function_deep
+	$(MAKE) deep-globalplace
+	signoff run signoff/trg_deep.toml --early $(DEEP_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_deep
+	$(DEEP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
+		CHECK_ODB=$(CURDIR)/$(DEEP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(DEEP_RESULTS)/2_floorplan.sdc
 
 # own checks
 # The clock check takes the sign-off extraction when it is newer than the database, else the flow's own SPEF

@@ -21,8 +21,10 @@ pulse. In ``trg`` and ``trg_eco`` the pulse is one cycle and 0x030 is
 unmapped. ``trg_eco3`` (release 1.2) has the function of ``trg_eco2``.
 ``trg_eco4`` (release 1.3) adds bit 8 of ``TRIG_WIDTH``, ``INVERT``, which
 sets the polarity of ``trig_out``. In the earlier levels that bit reads 0 and
-``trig_out`` is active high. Everything else on this page applies to every
-level.
+``trig_out`` is active high. ``trg_deep`` (release 1.4) is a derivative
+with the function of ``trg_eco4`` and twice the history. The section
+Deep-history derivative lists every difference. Everything else on this page
+applies to every level.
 
 Conventions
 -----------
@@ -599,3 +601,59 @@ not clear and that do not change while it is low.
 ``rd_valid`` stays low after ``rst_smp_n`` until a new record is frozen.
 ``rst_smp_n`` and ``hresetn`` can be asserted together, in any order and at
 any time, and released in any order.
+
+Deep-history derivative
+-----------------------
+
+``trg_deep`` keeps the last 1,024 samples of every channel, 8.53 us at
+120 MHz, and otherwise behaves as ``trg_eco4``. Ports, clocks, resets, the
+register map, the trigger path and ``trig_out`` (width, polarity and the
+latency of 8 cycles) are unchanged. Every statement on this page that counts
+entries or beats changes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - ``trg_eco4``
+     - ``trg_deep``
+   * - history per channel
+     - 512 samples
+     - 1,024 samples
+   * - ``POST_COUNT``
+     - [8:0] P (0 to 511)
+     - [9:0] P (0 to 1,023)
+   * - pre-trigger part after an ARM
+     - F = 511 - P
+     - F = 1,023 - P
+   * - FILL moves to WAIT at sample a itself
+     - when P is 511
+     - when P is 1,023
+   * - entry of the trigger sample in the record
+     - 511 - P
+     - 1,023 - P
+   * - beats per record
+     - 2,048 (b = 0 to 2,047)
+     - 4,096 (b = 0 to 4,095)
+   * - entry t = b / 4 of beat b
+     - t = 0 to 511
+     - t = 0 to 1,023
+   * - ``rd_last``
+     - on beat 2,047 only
+     - on beat 4,095 only
+   * - state returns to IDLE
+     - when beat 2,047 is taken
+     - when beat 4,095 is taken
+
+Bit 9 of ``POST_COUNT`` reads back what was written, and in the earlier
+levels it reads 0, so software can tell the depth by writing 0x3FF and
+reading it back. ``ID`` is the same in every level.
+
+The stream keeps its rules. With ``rd_ready`` held high the block presents
+one beat every cycle, all 4,096 beats of a record in 4,096 consecutive
+cycles. The first beat comes one cycle later than in ``trg_eco4`` and is
+still presented within 16 cycles of the last post-trigger sample reaching
+the rings. An ABORT during a drain is followed by at least one and at most 16
+more beats, the last with ``rd_last`` = 1, exactly as in ``trg_eco4``. A
+reset of either clock domain acts as in section Resets.

@@ -1509,3 +1509,154 @@ The RTL is frozen with NUM_TERMS at 6. At detailed placement 6 terms gave
 
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and the floorplan no longer follows the netlist's area.
+
+Deep-history derivative
+-----------------------
+
+A second recorder needs twice the pre-trigger history at the same sample
+rate. ``trg_deep`` (release 1.4) is the block with the function of
+``trg_eco4``, pulse width and ``INVERT`` included, on eight
+``RM_IHPSG13_1P_1024x32_c2_bm_bist`` macros (416.64 x 336.46 um, 140,183
+um\ :sup:`2` each), so each ring holds 1,024 entries, 8.53 us at 120 MHz. It
+is a base-layer design in an outline of its own, built from RTL to GDS and
+signed off against every target of the specification. Top module, clocks,
+modes, resets, ports and pin edges are those of ``trg``. *Mariazell-TRG
+interface*, section Deep-history derivative, lists what is seen differently
+at the ports and registers.
+
+The derivative's source is the polarity copy of ``trg_eco4`` with one more
+patch, ``deep/depth_rtl.patch``, which makes the ring depth a parameter of
+``trg_top`` (1,024 here) and carries the read timing below. The model and
+testbench change by ``deep/depth_bench.patch``. ``make deep-src`` applies
+the patches to a copy in ``build/deep/src``, so ``rtl/``, ``model/`` and
+``tb/`` stay those of the released levels. NUM_TERMS stays 6, so the register
+map is that of ``trg_eco4``.
+
+Kit
+~~~
+
+The derivative uses the updated kit from its first run. Delay cells and
+``sg13g2_buf_1`` are dont-use in synthesis, repair and the clock tree, the
+flow's layer RC carries the Metal1 to Metal5 capacitance raised by 12%
+(``make eco-kit``), and sign-off extracts with the updated rules. The flow
+runs the base's scripts under ``deep/config.mk``, which sets only the macro,
+the outline, the functional constraints, the updated RC and the spare cells.
+
+Depth
+~~~~~
+
+Every field that counts entries or beats is one bit wider than in
+``trg_eco4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - field
+     - unit
+     - ``trg_eco4``
+     - ``trg_deep``
+   * - ``post_count_setting``, ``post_count``, ``post_remaining``
+     - sequencer, ring
+     - [8:0]
+     - [9:0]
+   * - ``fill_count`` (pre-trigger part F = 1,023 - P)
+     - sequencer
+     - [8:0]
+     - [9:0]
+   * - ``write_pointer``, ``read_address``, SRAM address
+     - ring
+     - [8:0]
+     - [9:0]
+   * - ``read_index``
+     - readout, ring
+     - [8:0]
+     - [9:0]
+   * - ``issue_beat``, last beat 4,095
+     - readout
+     - [10:0]
+     - [11:0]
+
+Read timing
+~~~~~~~~~~~
+
+The 1024x32 macro's clock-to-output at the slow corner is 7.31 ns at 0.1 ns
+clock slew and 5 fF, 7.68 ns with the 5% derate, against 6.43 and 6.75 ns
+for the 512x32. A one-cycle read would leave 8.333 - 0.25 - 7.68 - 0.05
+(wire) - 0.2 (setup) = +0.15 ns before any skew between ``A_CLK`` and the
+read data register, less than the 0.2 ns kept for later changes. The read is
+therefore a two-cycle path. The read data register beside the macro loads
+only at the second rising edge after the macro's read edge, through its clock
+gate, whose enable is the ring's read command delayed by two registers
+(``read_done``, then ``read_load``).
+
+.. list-table:: Read of a ``read_request`` launched at edge i
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - step
+   * - i+1
+     - ring request register, address = write pointer at freeze + index
+       (mod 1,024)
+   * - i+1.5
+     - falling-edge registers, ``A_MEN`` and ``A_REN`` high
+   * - i+2
+     - SRAM read, ``A_DOUT`` valid about 7.3 ns later
+   * - i+3
+     - ``read_done``, ``A_DOUT`` still settling
+   * - i+4
+     - read data register beside the macro (``read_data`` valid)
+   * - i+5
+     - group select in the readout, beat written into the skid buffer
+   * - i+6
+     - stream register, beat presented on ``rd_data``
+
+The constraints of ``func`` carry a multicycle path of two periods for setup
+and one back for hold, from the macros' ``A_CLK`` pins through ``A_DOUT`` to
+the data pins of the read data registers (``constraints/trg_deep_func.sdc``).
+The timer takes no exception that starts at an output pin, so the path starts
+at the clock pin. The exception holds because the macro sees no access
+between its read edge and the load edge. Reads of one ring are at least four
+issues apart, since a ring answers only requests of its own group and the
+group advances every beat, and a ring is frozen, so never written, from the
+freeze until the end of the drain. The testbench asserts at every read that
+``A_MEN`` is low at the edge after the read edge and that the read data
+register loads at the second edge and at no other. In ``shift`` the period is
+40 ns and no exception applies. A report of the flow lists all 256 ``A_DOUT``
+paths with their two-period required time.
+
+The write side keeps the falling-edge launch. The 1024x32's setup and hold
+tables, input pin capacitances and pin positions equal the 512x32's.
+
+Readout
+~~~~~~~
+
+A credit loops through the issue decision, the six edges of the read
+pipeline and the take, 8 cycles in all. The 8 credits and the 8-entry skid
+buffer of ``trg_eco4`` therefore still sustain one beat per cycle, now
+without a spare, and the skid buffer still never overflows, whatever
+``rd_ready`` does. The first beat is presented one cycle later than in
+``trg_eco4``, 11 cycles after the last post-trigger write in RTL simulation,
+within the interface's bound of 16. On ``drain_abort`` the readout still issues one more read, so at
+most 8 issued beats and that one, 9 in all, follow the abort, within the
+interface's bound of 16.
+
+SRAM input margin
+~~~~~~~~~~~~~~~~~
+
+The 1024x32's input pins, capacitances and positions equal the 512x32's, so
+the 5% slew margin on the SRAM inputs is no easier than at ``trg``, which
+reached 0.594 ns against the 0.5952 ns limit under the raised capacitance and
+0.542 ns only by the margin buffers of functional ECO 2. The derivative holds
+every SRAM input to 0.565 ns at the slow corner, 5% under the limit. OpenSTA
+takes ``set_max_transition`` only on the design, clocks and ports
+(``STA-0100 unsupported object type Pin`` on a pin), and a design-wide 0.565
+ns would bind about 1,900 other pins of the ``trg`` layout. The margin is
+therefore carried by run-time copies of the macro's Liberty views
+(``deep/sram_liberty.py``, ``make deep-kit``) in which every input pin's
+limit is 95% of the kit's (0.565 ns slow, 0.452 ns typical, 0.361 ns fast),
+with the timing tables unchanged. Repair in the flow and sign-off's
+electrical check both read these views. After routing, a margin stage
+measures the SRAM inputs and hold on the extraction with sign-off's rules and
+buffers what is left, as functional ECO 2 did.

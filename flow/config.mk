@@ -8,6 +8,7 @@ export NUM_CORES = 8
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export TRG_SRAM = $(SRAM)
 IHP_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # design

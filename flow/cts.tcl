@@ -6,7 +6,7 @@ set core_x2 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMin]) / $dbu}]
 set core_y2 [expr {double([$core yMax]) / $dbu}]
 set centre_x [expr {($core_x1 + $core_x2) / 2}]
-set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
+set sram_master [[ord::get_db] findMaster $::env(TRG_SRAM)]
 set band_centre [expr {($core_y1 + $core_y2) / 2}]
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked apart from the registers. Their

@@ -352,7 +352,7 @@ puts [format "clock tree: clk_smp insertion %.3f to %.3f ns, skew %.3f ns, SRAM 
 # The registers that drive the macro inputs stand up to 200 um from the pins. With drive 1 the data pins ended
 # 5% over the macro's slew limit of 0.595 ns at the slow corner in sign-off's extraction, while the flow's own
 # estimate saw them clear, so each of them takes the drive-2 flop.
-set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
+set sram_master [[ord::get_db] findMaster $::env(TRG_SRAM)]
 set stronger [dict create sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2]
 set upsized 0
 foreach inst [$block getInsts] {

@@ -13,7 +13,7 @@ set gap $::env(TRG_MACRO_GAP)
 
 set macros {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist"} continue
+    if {[[$inst getMaster] getName] ne $::env(TRG_SRAM)} continue
     if {![regexp {^g_ring\\?\[(\d+)\\?\]\.u_ring\.u_sram\.u_macro$} [$inst getName] -> index]} {
         utl::error FLW 110 "SRAM [$inst getName] is not a ring buffer macro"
     }

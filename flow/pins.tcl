@@ -11,7 +11,7 @@ set die_y2 [expr {double([$die yMax]) / $dbu}]
 set core_y1 [expr {double([$core yMin]) / $dbu}]
 set core_y2 [expr {double([$core yMax]) / $dbu}]
 set centre_x [expr {double([$core xMin] + [$core xMax]) / 2 / $dbu}]
-set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
+set sram_master [[ord::get_db] findMaster $::env(TRG_SRAM)]
 set macro_height [expr {double([$sram_master getHeight]) / $dbu}]
 set halo $::env(TRG_MACRO_HALO)
 

@@ -187,6 +187,33 @@ foreach inst [$block getInsts] {
 result "macro keep-out" [expr {$halo_x > 0 && $halo_y > 0 && $intruders == 0}] \
   [format "halo %s x %s um, %d cells inside, nearest cell %.2f um" $halo_x $halo_y $intruders $nearest]
 
+# corner strips
+# Where the floorplan keeps the strips beside the outer macros free (CORNER_STRIPS_FREE), no register may stand
+# there, because its clock would come last.
+if {[info exists ::env(CORNER_STRIPS_FREE)] && $::env(CORNER_STRIPS_FREE)} {
+  set west_edge [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]]
+  set east_edge [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]]
+  set band_low [tcl::mathfunc::max {*}[lmap macro $macros {
+    expr {([[$macro getBBox] yMin] + [[$macro getBBox] yMax]) / 2 < $middle ? [[$macro getBBox] yMax] : 0}}]]
+  set band_high [tcl::mathfunc::min {*}[lmap macro $macros {
+    expr {([[$macro getBBox] yMin] + [[$macro getBBox] yMax]) / 2 > $middle ? [[$macro getBBox] yMin] : [$core yMax]}}]]
+  set in_strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($x < $west_edge || $x > $east_edge) && ($y < $band_low || $y > $band_high)} {
+      lappend in_strips [$inst getName]
+    }
+  }
+  result "corner strips" [expr {[llength $macros] == 8 && [llength $in_strips] == 0}] \
+    [format "%d registers beside the outer macros, strips %.1f um wide %s" [llength $in_strips] \
+    [um [expr {$west_edge - [$core xMin]}]] [join [lrange $in_strips 0 4] {, }]]
+}
+
 # pin edges
 set sides {
   west {smp_* ext_trig}

@@ -77,17 +77,18 @@ proc load_name {load} {
   return "[plain [[$load getInst] getName]]/[[$load getMTerm] getName]"
 }
 
-# port, inversions and clock gates from a clock net up to its source
+# port, inversions, clock gates and cells passed from a clock net up to its source
 proc clock_trace {net} {
   set inversions 0
   set gated 0
+  set depth 0
   while {$net ne "NULL"} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-      return [list undriven $inversions $gated]
+      return [list undriven $inversions $gated $depth]
     }
     if {[string match *dbBTerm $driver]} {
-      return [list [$driver getName] $inversions $gated]
+      return [list [$driver getName] $inversions $gated $depth]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -104,12 +105,13 @@ proc clock_trace {net} {
         set gated 1
       }
       default {
-        return [list $master $inversions $gated]
+        return [list $master $inversions $gated $depth]
       }
     }
+    incr depth
     set net [[$inst findITerm $pin] getNet]
   }
-  return [list open $inversions $gated]
+  return [list open $inversions $gated $depth]
 }
 
 # scan inputs and scan_out ports reached from a net over buffers and inverters, and every other load
@@ -166,9 +168,19 @@ foreach name {ODB_FILE SDC_FILE CHAINS_FILE BANNED_FILE REPORT FLOW_HOME PDK_ROO
     give_up "spare inputs" "$name is not set"
   }
 }
+
+# level settings, with the released levels' values by default
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set sram [setting SPARE_SRAM RM_IHPSG13_1P_512x32_c2_bm_bist]
+set corner_islands [setting SPARE_CORNER_ISLANDS 1]
+set gap_clocks [setting SPARE_GAP_CLOCKS hclk]
+set clock_leaves [setting SPARE_CLOCK_LEAVES 1]
+
 set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-foreach file [concat $libraries [list $::env(ODB_FILE) $::env(SDC_FILE) $::env(CHAINS_FILE) $::env(BANNED_FILE)]] {
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+foreach file [concat $libraries [list $::env(ODB_FILE)] $::env(SDC_FILE) [list $::env(CHAINS_FILE) $::env(BANNED_FILE)]] {
   if {![file readable $file]} {
     give_up "spare inputs" "cannot read $file"
   }
@@ -179,8 +191,10 @@ foreach file $libraries {
 if {[catch {read_db $::env(ODB_FILE)} message] || [ord::get_db_block] eq "NULL"} {
   give_up "spare inputs" "cannot read $::env(ODB_FILE): $message"
 }
-if {[catch {read_sdc $::env(SDC_FILE)} message]} {
-  give_up "spare inputs" "cannot read $::env(SDC_FILE): $message"
+foreach file $::env(SDC_FILE) {
+  if {[catch {read_sdc $file} message]} {
+    give_up "spare inputs" "cannot read $file: $message"
+  }
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -189,6 +203,9 @@ set banned [lsearch -all -inline -not [split [read $channel] "\n"] {}]
 close $channel
 
 # spare sets and islands
+# Each set names the clock and edge of its flops, in equal groups by index where it has more than one. With
+# clock leaves, every set hangs its flops on a leaf buffer of its own. Without them, the tree builder clocks the
+# spare flops like any other.
 set island_set {
   flop sg13g2_sdfrbpq_1 4
   mux sg13g2_mux2_2 4
@@ -200,12 +217,18 @@ set island_set {
   xnor sg13g2_xnor2_1 1
   inv sg13g2_inv_2 2
   buf sg13g2_buf_4 1
-  clock sg13g2_buf_4 1
 }
 set ring_set {
   flop sg13g2_sdfrbpq_2 2
   mux sg13g2_mux2_2 2
-  clock sg13g2_inv_2 1
+}
+set gap_set $island_set
+lset gap_set 2 [expr {4 * [llength $gap_clocks]}]
+if {$clock_leaves} {
+  foreach name {island_set gap_set} {
+    lappend $name clock sg13g2_buf_4 1
+  }
+  lappend ring_set clock sg13g2_inv_2 1
 }
 set logic_kinds {mux nand nor aoi oai xor xnor inv buf}
 set kinds {flop mux nand nor aoi oai xor xnor inv buf clock feed enable tielo tiehi}
@@ -213,17 +236,19 @@ set kinds {flop mux nand nor aoi oai xor xnor inv buf clock feed enable tielo ti
 set islands [dict create]
 for {set row 0} {$row < 4} {incr row} {
   for {set column 0} {$column < 7} {incr column} {
-    dict set islands band$column$row [list $island_set "clk_smp rise"]
+    dict set islands band$column$row [list $island_set {{clk_smp rise}}]
   }
 }
-foreach corner {sw nw se ne} {
-  dict set islands corner_$corner [list $island_set "clk_smp rise"]
+if {$corner_islands} {
+  foreach corner {sw nw se ne} {
+    dict set islands corner_$corner [list $island_set {{clk_smp rise}}]
+  }
 }
 foreach side {west east} {
-  dict set islands gap_$side [list $island_set "hclk rise"]
+  dict set islands gap_$side [list $gap_set [lmap clock $gap_clocks {list $clock rise}]]
 }
 for {set ring 0} {$ring < 8} {incr ring} {
-  dict set islands ring$ring [list $ring_set "clk_smp fall"]
+  dict set islands ring$ring [list $ring_set {{clk_smp fall}}]
 }
 
 # spare cells by island and kind
@@ -791,64 +816,131 @@ result "spare chain file" [expr {[llength $differ] == 0}] \
   "[file tail $::env(CHAINS_FILE)] against the chains traced from the scan ports, differences [llength $differ]"
 detail $differ
 
-# island clock leaves
-# The parent checked is the net above the clock buffer, or above its feed where the island has one.
+# spare clocks
 set clock_problems {}
-set worst_fanout 0
-set fed 0
-dict for {island entry} $islands {
-  lassign $entry set wanted_clock
-  set leaf [$block findInst spare_${island}_clock]
-  set net [$block findNet spare_${island}_clock_net]
-  if {$leaf eq "NULL" || $net eq "NULL"} {
-    lappend clock_problems "$island: no clock buffer or clock net"
-    continue
-  }
-  if {[net_driver $net] ne [$leaf getFirstOutput]} {
-    lappend clock_problems "$island: spare_${island}_clock_net not driven by its clock buffer"
-  }
-  set flops [lmap inst [dict get $cells_of $island] {
-    expr {[dict get $kind_of [$inst getName]] eq "flop" ? $inst : [continue]}
-  }]
-  foreach flop $flops {
-    if {[[$flop findITerm CLK] getNet] ne $net} {
-      lappend clock_problems "[$flop getName]/CLK not on spare_${island}_clock_net"
-    }
-    set clock [expr {[dict exists $clock_of [$flop getName]] ? [dict get $clock_of [$flop getName]] : "unclocked"}]
-    if {$clock ne [list $wanted_clock]} {
-      lappend clock_problems "[$flop getName] clocked by [join $clock {, }], not $wanted_clock"
-    }
-  }
-  if {[llength [net_loads $net]] != [llength $flops]} {
-    lappend clock_problems "$island: [llength [net_loads $net]] loads on the clock net, [llength $flops] flops"
-  }
-  set parents [list [[$leaf findITerm A] getNet]]
-  set feed [$block findInst spare_${island}_feed]
-  if {$feed ne "NULL"} {
-    incr fed
-    if {[lindex $parents 0] ne [[$feed getFirstOutput] getNet]} {
-      lappend clock_problems "$island: the feed does not drive the clock buffer"
-    }
-    lappend parents [[$feed findITerm A] getNet]
-  }
-  foreach parent $parents {
-    if {$parent eq "NULL"} {
-      lappend clock_problems "$island: clock buffer or feed input open"
+if {$clock_leaves} {
+  # The parent checked is the net above the clock buffer, or above its feed where the island has one.
+  set worst_fanout 0
+  set fed 0
+  dict for {island entry} $islands {
+    lassign $entry set wanted_clocks
+    set wanted_clock [lindex $wanted_clocks 0]
+    set leaf [$block findInst spare_${island}_clock]
+    set net [$block findNet spare_${island}_clock_net]
+    if {$leaf eq "NULL" || $net eq "NULL"} {
+      lappend clock_problems "$island: no clock buffer or clock net"
       continue
     }
-    set parent_name [plain [$parent getName]]
-    set fanout [llength [net_loads $parent]]
-    set worst_fanout [expr {max($worst_fanout, $fanout)}]
-    if {[string match clk_smp_tap* $parent_name] || [string match clk_smp_trunk* $parent_name]
-        || [$parent getNonDefaultRule] ne "NULL"} {
-      lappend clock_problems "$island: on $parent_name, a tap, trunk or non-default-rule net"
+    if {[net_driver $net] ne [$leaf getFirstOutput]} {
+      lappend clock_problems "$island: spare_${island}_clock_net not driven by its clock buffer"
     }
-    if {$fanout > 8} {
-      lappend clock_problems "$island: $parent_name has fanout $fanout"
+    set flops [lmap inst [dict get $cells_of $island] {
+      expr {[dict get $kind_of [$inst getName]] eq "flop" ? $inst : [continue]}
+    }]
+    foreach flop $flops {
+      if {[[$flop findITerm CLK] getNet] ne $net} {
+        lappend clock_problems "[$flop getName]/CLK not on spare_${island}_clock_net"
+      }
+      set clock [expr {[dict exists $clock_of [$flop getName]] ? [dict get $clock_of [$flop getName]] : "unclocked"}]
+      if {$clock ne [list $wanted_clock]} {
+        lappend clock_problems "[$flop getName] clocked by [join $clock {, }], not $wanted_clock"
+      }
     }
-    lassign [clock_trace $parent] source inversions gated
-    if {$source ne [lindex $wanted_clock 0] || $gated} {
-      lappend clock_problems "$island: $parent_name comes from $source[expr {$gated ? " through a clock gate" : ""}]"
+    if {[llength [net_loads $net]] != [llength $flops]} {
+      lappend clock_problems "$island: [llength [net_loads $net]] loads on the clock net, [llength $flops] flops"
+    }
+    set parents [list [[$leaf findITerm A] getNet]]
+    set feed [$block findInst spare_${island}_feed]
+    if {$feed ne "NULL"} {
+      incr fed
+      if {[lindex $parents 0] ne [[$feed getFirstOutput] getNet]} {
+        lappend clock_problems "$island: the feed does not drive the clock buffer"
+      }
+      lappend parents [[$feed findITerm A] getNet]
+    }
+    foreach parent $parents {
+      if {$parent eq "NULL"} {
+        lappend clock_problems "$island: clock buffer or feed input open"
+        continue
+      }
+      set parent_name [plain [$parent getName]]
+      set fanout [llength [net_loads $parent]]
+      set worst_fanout [expr {max($worst_fanout, $fanout)}]
+      if {[string match clk_smp_tap* $parent_name] || [string match clk_smp_trunk* $parent_name]
+          || [$parent getNonDefaultRule] ne "NULL"} {
+        lappend clock_problems "$island: on $parent_name, a tap, trunk or non-default-rule net"
+      }
+      if {$fanout > 8} {
+        lappend clock_problems "$island: $parent_name has fanout $fanout"
+      }
+      lassign [clock_trace $parent] source inversions gated
+      if {$source ne [lindex $wanted_clock 0] || $gated} {
+        lappend clock_problems "$island: $parent_name comes from $source[expr {$gated ? " through a clock gate" : ""}]"
+      }
+    }
+  }
+} else {
+  # Without leaves of their own, every spare flop must hang in the tree as deep as the ungated registers of its
+  # clock and edge, which are all on the port net before the tree is built. A spare left on a port net or on a
+  # stub of its own falls outside their range.
+  set depth_range [dict create]
+  set traced_depth [dict create]
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[string match spare_* [$inst getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
+        || ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
+    set net [$clock_pin getNet]
+    if {![dict exists $traced_depth $net]} {
+      dict set traced_depth $net [clock_trace $net]
+    }
+    lassign [dict get $traced_depth $net] source inversions gated depth
+    if {$gated} continue
+    set key "$source [expr {$inversions % 2 ? "fall" : "rise"}]"
+    if {[dict exists $depth_range $key]} {
+      lassign [dict get $depth_range $key] low high
+      dict set depth_range $key [list [expr {min($low, $depth)}] [expr {max($high, $depth)}]]
+    } else {
+      dict set depth_range $key [list $depth $depth]
+    }
+  }
+
+  set tree_flops 0
+  set spare_low Inf
+  set spare_high -Inf
+  dict for {island entry} $islands {
+    lassign $entry set wanted_clocks
+    foreach {kind master_name count} $set {
+      if {$kind eq "flop"} {
+        set flop_count $count
+      }
+    }
+    set group [expr {max(1, $flop_count / [llength $wanted_clocks])}]
+    set cells [expr {[dict exists $cells_of $island] ? [dict get $cells_of $island] : {}}]
+    foreach inst $cells {
+      if {[dict get $kind_of [$inst getName]] ne "flop"} continue
+      regexp {(\d+)$} [$inst getName] -> index
+      set wanted [lindex $wanted_clocks [expr {min($index / $group, [llength $wanted_clocks] - 1)}]]
+      set clock [expr {[dict exists $clock_of [$inst getName]] ? [dict get $clock_of [$inst getName]] : "unclocked"}]
+      if {$clock ne [list $wanted]} {
+        lappend clock_problems "[$inst getName] clocked by [join $clock {, }], not $wanted"
+        continue
+      }
+      set net [[$inst findITerm CLK] getNet]
+      lassign [clock_trace $net] source inversions gated depth
+      if {"$source [expr {$inversions % 2 ? "fall" : "rise"}]" ne $wanted || $gated} {
+        lappend clock_problems "[$inst getName]: [plain [$net getName]] comes from $source with $inversions\
+          inversions[expr {$gated ? " through a clock gate" : ""}]"
+        continue
+      }
+      lassign [expr {[dict exists $depth_range $wanted] ? [dict get $depth_range $wanted] : {Inf -Inf}}] low high
+      if {$depth < $low || $depth > $high} {
+        lappend clock_problems "[$inst getName]: $depth cells below $source, the ungated registers of $wanted\
+          $low to $high"
+        continue
+      }
+      incr tree_flops
+      set spare_low [expr {min($spare_low, $depth)}]
+      set spare_high [expr {max($spare_high, $depth)}]
     }
   }
 }
@@ -863,13 +955,21 @@ dict for {island cells} $cells_of {
     }
   }
 }
-result "spare clock leaves" [expr {[llength $clock_problems] == 0}] \
-  "[dict size $islands] sets, $fed fed from afar, largest parent fanout $worst_fanout (limit 8),\
-  faults [llength $clock_problems]"
+if {$clock_leaves} {
+  result "spare clock leaves" [expr {[llength $clock_problems] == 0}] \
+    "[dict size $islands] sets, $fed fed from afar, largest parent fanout $worst_fanout (limit 8),\
+    faults [llength $clock_problems]"
+} else {
+  result "spare clock nets" [expr {$tree_flops > 0 && [llength $clock_problems] == 0}] \
+    "$tree_flops spare flops ungated at $spare_low to $spare_high cells below their clock port, as deep as the\
+    other ungated registers of their clock and edge, faults [llength $clock_problems]"
+}
 detail $clock_problems
 
 # count by type and island
+# A feed serves only a clock leaf of the set's own.
 set count_problems [lmap name $unknown {string cat "$name is no known spare"}]
+set optional_kinds [expr {$clock_leaves ? {feed enable tielo tiehi} : {enable tielo tiehi}}]
 set rows {}
 set totals [dict create]
 dict for {island entry} $islands {
@@ -914,7 +1014,7 @@ dict for {island entry} $islands {
     }
   }
   foreach kind $kinds {
-    if {$kind ni $set_kinds && $kind ni {feed enable tielo tiehi} && [dict get $counts $kind] > 0} {
+    if {$kind ni $set_kinds && $kind ni $optional_kinds && [dict get $counts $kind] > 0} {
       lappend count_problems "$island has [dict get $counts $kind] $kind, none expected"
     }
   }
