@@ -169,7 +169,11 @@ ci:
 	$(MAKE) deep-globalplace
 	signoff run signoff/trg_deep.toml --early $(DEEP_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_deep
 	$(DEEP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
-		CHECK_ODB=$(CURDIR)/$(DEEP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(DEEP_RESULTS)/2_floorplan.sdc
+		CHECK_ODB=$(CURDIR)/$(DEEP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(DEEP_RESULTS)/2_floorplan.sdc \
+		CORNER_STRIPS_FREE=1
+	$(MAKE) deep-read-paths DEEP_READ_ODB=$(DEEP_RESULTS)/3_3_place_gp.odb DEEP_READ_TREE=0 \
+		DEEP_READ_REPORT=build/deep/read_paths_placed.rpt
+	$(MAKE) deep-read-check
 
 # own checks
 # The clock check takes the sign-off extraction when it is newer than the database, else the flow's own SPEF
@@ -232,14 +236,14 @@ check-floorplan: eco-kit
 		>$(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
 	grep -E '^[^ ].{27} (PASS|FAIL|INFO)  |^check_floorplan' $(CHECK_DIR)/floorplan.log; exit $$status
 
-# full sign-off of every level from a clean build: the flow, both ECOs and the views, then the command on each level,
+# full sign-off of every level from a clean build: the flow, the ECOs, the derivative and the views, then the command on each level,
 # the own checks on each database and the check of each level's committed timing views, every one of them run
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SIGNOFF_CORES = 4
-SIGNOFF_LEVELS = trg trg_eco trg_eco2 trg_eco3 trg_eco4
+SIGNOFF_LEVELS = trg trg_eco trg_eco2 trg_eco3 trg_eco4 trg_deep
 signoff:
-	rm -rf $(FLOW_WORK) build/eco build/eco2 build/eco3 build/eco4 build/views build/checks build/checks_eco \
-		build/checks_eco2 build/checks_eco3 build/checks_eco4
+	rm -rf $(FLOW_WORK) build/eco build/eco2 build/eco3 build/eco4 build/deep build/views build/checks build/checks_eco \
+		build/checks_eco2 build/checks_eco3 build/checks_eco4 build/checks_deep
 	$(MAKE) final
 	$(MAKE) views-trg
 	$(MAKE) eco
@@ -250,6 +254,8 @@ signoff:
 	$(MAKE) views-trg_eco3
 	$(MAKE) eco4
 	$(MAKE) views-trg_eco4
+	$(MAKE) deep-final
+	$(MAKE) views-trg_deep
 	status=0; pids=; \
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$$level \
@@ -279,6 +285,9 @@ signoff:
 	$(MAKE) mask-list MASK_FROM=$(ECO3_OUT)/6_final.gds MASK_TO=$(ECO4_OUT)/6_final.gds \
 		MASK_REPORT=build/checks_eco4/masks.rpt MASK_ALLOWED="$(ECO4_MASKS)" || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) deep-checks || status=1; \
+	$(MAKE) deep-read-paths || status=1; \
+	$(MAKE) deep-read-check || status=1; \
 	exit $$status
 
 clean:

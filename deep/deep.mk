@@ -31,7 +31,7 @@ DEEP_VARIANT = deep
 DEEP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trg/$(DEEP_VARIANT)
 DEEP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DEEP_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(DEEP_VARIANT) VERILOG_FILES="$(abspath $(DEEP_FILES))"
-DEEP_KIT = $(DEEP_DIR)/kit
+override DEEP_KIT = $(DEEP_DIR)/kit
 DEEP_SRAM = RM_IHPSG13_1P_1024x32_c2_bm_bist
 DEEP_SRAM_LIBERTY = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(DEEP_SRAM)_$(corner).lib)
@@ -102,6 +102,7 @@ DEEP_READ_ODB ?= $(DEEP_FINAL_RESULTS)/6_final.odb
 DEEP_READ_SPEF ?= $(basename $(DEEP_READ_ODB)).spef
 DEEP_READ_REPORT ?= $(DEEP_DIR)/read_paths.rpt
 DEEP_READ_TREE ?= 1
+DEEP_READ_SDC ?= constraints/trg_deep_func.sdc
 
 .PHONY: deep-read-paths
 deep-read-paths: deep-kit
@@ -110,14 +111,13 @@ deep-read-paths: deep-kit
 		SPEF_FILE=$(if $(filter 1,$(DEEP_READ_TREE)),$(DEEP_READ_SPEF)) \
 		LIBERTY_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 			$(DEEP_KIT)/$(DEEP_SRAM)_slow_1p08V_125C.lib" \
-		TRG_FUNC_SDC_BASE=constraints/trg_func.sdc TRG_DEEP_SDC=constraints/trg_deep_func.sdc \
+		TRG_FUNC_SDC_BASE=constraints/trg_func.sdc TRG_DEEP_SDC=$(DEEP_READ_SDC) \
 		$(OPENROAD_CHECK) deep/read_paths.tcl >$(DEEP_DIR)/read_paths.log 2>&1; status=$$?; \
 	grep '^read paths\|^  ' $(DEEP_DIR)/read_paths.log; \
 	grep -q '^read paths: \(PASS\|FAIL\)' $(DEEP_DIR)/read_paths.log || \
 		{ echo "read paths: FAIL the report stopped, see $(DEEP_DIR)/read_paths.log"; status=1; }; \
 	exit $$status
 
-include deep/deep_checks.mk
 
 # ring read check: the testbench built with its assertion on every ring's read and load edges, which reaches into
 # the design and so stays out of sign-off's bench, run with every bench run of the design file
@@ -148,3 +148,5 @@ deep-read-check: deep-src
 			echo "ring read check: FAIL $$run"; grep -m3 'BENCH FAIL' $(DEEP_READ_CHECK_DIR)/run_$$index.log; status=1; \
 		fi; \
 	done <$(DEEP_READ_CHECK_DIR)/runs.txt; exit $$status
+include deep/margins.mk
+include deep/checks.mk

@@ -533,3 +533,88 @@ pulse-width patch, the route scripts and the spare-cell record.
      - minor
      - Both reset branches had 6 loads and have 7 after the change.
      - eco4 patch stage pin counts; signoff electrical (fanout) on trg_eco4
+
+Review of the deep-history derivative
+-------------------------------------
+
+The plan of ``trg_deep`` (*Mariazell-TRG implementation specification*,
+section Deep-history derivative) was reviewed from the requirements and the
+whole plan, against the released specification, interface, ring and readout
+RTL, functional constraints, floorplan, power-grid and clock scripts, runs
+05, 06 and 10, and the Liberty and LEF of both macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The two-cycle read exception started at the macro's ``A_DOUT`` pins,
+       which start no path, so it matched nothing and the read was timed in
+       one cycle at about +0.15 ns before skew.
+     - serious
+     - The exception runs from the macros' ``A_CLK`` pins through
+       ``A_DOUT`` to the read data registers, in ``func`` only, and a flow
+       report lists every ``A_DOUT`` path with its required time.
+     - ``make deep-read-paths`` (256 of 256 ``A_DOUT`` paths over two
+       periods on the placed database in CI and on run 14); signoff
+       exceptions and slack on trg_deep (run 14); ``make deep-read-check``
+       (12 of 12 runs, and it fails on
+       ``tests/faults/deep_one_cycle_read.patch``)
+   * - D2
+     - The ``clk_smp`` registers in the north gap (reset synchronizer, the
+       bridge's ``clk_smp`` half) would lie 370 to 430 um from any
+       ``clk_smp`` spare flop, over the 300 um rule, since the gap islands
+       held only ``hclk`` flops.
+     - serious
+     - The gap islands carry four ``clk_smp`` spare flops beside their four
+       ``hclk`` ones.
+     - ``make check-spares-deep`` on run 14 (the north gap registers
+       within 164 um of ``clk_smp`` spare flops); fault
+       spares_gap_without_clk_smp_flops
+   * - D3
+     - The 5% SRAM input slew margin was neither built by the flow nor held by
+       sign-off, whose electrical check holds the Liberty limit of 0.5952 ns.
+     - serious
+     - The functional SDC was to set ``set_max_transition 0.565`` on every
+       SRAM input pin. OpenSTA refuses pins there (``STA-0100``), so the
+       limit is set in run-time copies of the macro's Liberty views, which
+       the flow's repair and sign-off both read, and a margin stage after
+       routing measures the pins on the extraction with sign-off's rules.
+     - signoff electrical on trg_deep with the views' 0.565 ns limit
+       (run 14, worst 0.461 ns); ``make deep-margins``; fault
+       macro_views_without_limits
+   * - d1
+     - The read-timing sum was wrong in sign and mixed load points.
+     - minor
+     - Corrected to +0.15 ns at the same slew and load for both macros,
+       still under the 0.2 ns kept for later changes, so the two-cycle read
+       stands.
+     - specification, section Deep-history derivative, Read timing
+   * - d2
+     - Spares inserted after placement would miss the scan stitch, which
+       runs after global placement.
+     - minor
+     - The flow inserts them after the first global placement and before
+       the stitch, and holds them in place through the second.
+     - ``make check-spares-deep`` on the placed and final databases
+       (run 14; run 14a showed the second global placement spreading them)
+   * - d3
+     - Corner islands would cover no register and become the farthest clock
+       sinks.
+     - minor
+     - Left out, and the corner strips are kept free of placed cells.
+     - floorplan check, item corner strips (0 registers, run 14); fault
+       floorplan_register_in_corner_strip
+   * - d4
+     - The insertion estimate used 0.45 ns per mm of trunk, where
+       ``trg_eco``'s tree gives about 0.61 ns per mm, 2.49 ns at 2.34 mm.
+     - minor
+     - The tree is planned for 2.5 ns of insertion and 0.55 ns of skew.
+     - own clock check on trg_deep: 2.536 ns and 0.712 ns at the slow
+       corner in run 14, over the plan; the skew stands in
+       ``signoff/pending``

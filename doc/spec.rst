@@ -1622,7 +1622,9 @@ issues apart, since a ring answers only requests of its own group and the
 group advances every beat, and a ring is frozen, so never written, from the
 freeze until the end of the drain. The testbench asserts at every read that
 ``A_MEN`` is low at the edge after the read edge and that the read data
-register loads at the second edge and at no other. In ``shift`` the period is
+register loads at the second edge and at no other, in the build of the
+testbench that ``make deep-read-check`` runs (see Verification of the
+derivative below). In ``shift`` the period is
 40 ns and no exception applies. A report of the flow lists all 256 ``A_DOUT``
 paths with their two-period required time.
 
@@ -1637,8 +1639,10 @@ pipeline and the take, 8 cycles in all. The 8 credits and the 8-entry skid
 buffer of ``trg_eco4`` therefore still sustain one beat per cycle, now
 without a spare, and the skid buffer still never overflows, whatever
 ``rd_ready`` does. The first beat is presented one cycle later than in
-``trg_eco4``, 11 cycles after the last post-trigger write in RTL simulation,
-within the interface's bound of 16. On ``drain_abort`` the readout still issues one more read, so at
+``trg_eco4``, 17 cycles after the last post-trigger sample was at the ports
+(bench figure ``first_beat_cycles``, 16 in ``trg_eco4``), which is about 10
+cycles after that sample reaches the rings, within the interface's bound of
+16. On ``drain_abort`` the readout still issues one more read, so at
 most 8 issued beats and that one, 9 in all, follow the abort, within the
 interface's bound of 16.
 
@@ -1660,3 +1664,167 @@ with the timing tables unchanged. Repair in the flow and sign-off's
 electrical check both read these views. After routing, a margin stage
 measures the SRAM inputs and hold on the extraction with sign-off's rules and
 buffers what is left, as functional ECO 2 did.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model and testbench take the depth as one parameter (``DEPTH`` = 1,024,
+4,096 beats), and every released run keeps its intent at the new depth.
+Sign-off allows twelve bench runs, so ``+test=`` takes a list of tests, and
+the new tests run after the released test of four runs, which keeps its seed
+and behaves as before.
+
+.. list-table:: Bench tests of ``trg_deep``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - test (run)
+     - check
+   * - records (postcount)
+     - ``POST_COUNT`` written with 0x3FF reads back 0x3FF. Records at P = 0,
+       1, 1,022 and 1,023, two of them with bubbles, checked beat by beat
+       against the model, with the trigger sample at entry 1,023 - P. At
+       P = 1,023 the first sample after the ARM is the trigger sample.
+   * - full_drain (stream)
+     - With ``rd_ready`` high, 4,096 beats in 4,096 consecutive cycles.
+       Further records under random back-pressure (ready in 40% of cycles)
+       and long stalls of ``rd_ready``.
+   * - drain_abort (commands)
+     - ABORT in POST leaves no record. ABORT with beat 0, 2,048, 4,088 or
+       4,095 presented and held: the presented beat is unchanged, the
+       delivered beats are a prefix of the record ending with ``rd_last``,
+       at most 16 beats follow, and at least one unless beat 4,095 was
+       presented (9, 2,057, 4,096 and 4,096 beats delivered).
+   * - drain_arm (commands)
+     - ARM and ARM with FORCE in a drain, and again near its end under
+       back-pressure, change nothing. The record drains whole, the state
+       returns to IDLE and nothing triggers later. A ``POST_COUNT`` written
+       in the drain applies at the next ARM.
+   * - drain_resets (h_reset)
+     - ``rst_smp_n`` alone in mid-drain with reads in flight, a write in the
+       first ``hclk`` cycle after it (OKAY with its effect or ERROR without)
+       and one two cycles later (performed), then a full record.
+       ``hresetn`` alone in mid-drain, a write in the first ``hclk`` cycle
+       after it (taken), the drain continuing with every beat checked, and
+       the registers kept.
+
+The assertion of the two-cycle read reaches into the design, so it is not
+part of the sign-off bench, whose design check refuses a bench that does, and
+whose gate-level and mutant runs have no such names. ``make deep-read-check``
+builds the testbench with ``RING_READ_CHECK`` defined and runs every bench
+run of ``deep/trg_deep.json``. For each ring it records every rising edge of
+``A_CLK`` with ``A_MEN`` and ``A_REN`` high, and fails on an access at the
+next edge, a load of the read data register (a rising edge of its capture
+gate's output) at any edge but the second after a read edge, a missing load
+there, or read data that differ from what the macro read. All twelve runs
+pass, with about 937,000 read edges checked. On a copy whose capture gate
+takes ``read_done`` (``tests/faults/deep_one_cycle_read.patch``, the one-cycle
+read of ``trg_eco4``) every run that drains fails it, while the sign-off bench
+passes, since the ports cannot see the difference.
+
+.. list-table:: Function checks of ``trg_deep``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``trg_eco4``
+     - ``trg_deep``
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - lines covered
+     - 99.0% (623 of 629)
+     - 99.0% (625 of 631)
+   * - branches covered
+     - 98.8% (246 of 249)
+     - 98.8% (246 of 249)
+   * - mutants caught, all and control
+     - 30 of 30, 16 of 20
+     - 30 of 30, 15 of 20
+   * - first beat after the last post-trigger sample at the ports
+       (``first_beat_cycles``)
+     - 16
+     - 17
+
+Five control mutants survive. Three are the released survivors (``launch_enable``
+stuck at 1, ``read_valid`` and ``valid_s2`` without reset). The two new ones
+are in the read path: ``read_load`` without reset, which can only load
+``read_data`` once more right after a reset while no request is tagged, and
+``read_done`` stuck at 1, which loads ``read_data`` at every edge, the
+second after each read included. No port can see either. The ring read check
+fails on the second at once, but sign-off's mutant runs cannot include it.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the copy gave 1,710,887 um\ :sup:`2` with the macros,
+and 1,815,442 um\ :sup:`2` once the flops are scan flops at the floorplan
+(693,978 um\ :sup:`2` of standard cells and 1,121,464 um\ :sup:`2` of
+macros). At 52% and 1.6:1 on the site and row grid that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 2399.04 x 1515.78 um (3.636 mm\ :sup:`2`)
+   * - core
+     - 2363.52 x 1477.98 um (3.493 mm\ :sup:`2`, 1.599:1)
+   * - utilization at the floorplan
+     - 52.0%
+   * - band between the macro rows
+     - 785 um high
+   * - strips beside the outer macros
+     - 243 um wide, from the core edge to the macro halo
+
+The arrangement is that of ``trg``: two rows of four macros with the
+central gap, the north row R0 and the south row MX with their pins facing
+the band, column g holding macros 2g and 2g+1, lanes west, combiner and
+sequencer in the centre, rings along the pin edges, readout east, bridge and
+clock entry at the north gap. ``flow/macros.tcl``, ``flow/pins.tcl``,
+``flow/pdn.tcl`` and the clock scripts take the macro from the flow's
+setting ``TRG_SRAM``. The Metal5 straps over each macro find the macro's
+``VDD!`` strip and the start of ``VDDARRAY!`` from its LEF pins, so the first
+VDD strap from the pin edge lies in the ``VDD!`` strip and the others over
+``VDDARRAY!`` for either macro. ``deep/macros.tcl`` adds soft placement
+blockages over the four strips beside the outer macros, so global placement
+puts no cell there, and the floorplan check fails on a register in them.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries ``trg_eco3``'s spare set and coverage rule from its
+first layout. ``deep/spares.tcl`` runs after the first global placement and
+before the scan stitch, so scan stitches the spare flops and the tree clocks
+them like other flops. The second global placement holds them in place, and
+detailed placement legalizes them. There are 28 band islands, the two north
+gap islands and eight ring sets, 808 cells of 17,081 um\ :sup:`2` with their
+ties. The gap islands hold eight flops, four on ``hclk`` and four on
+``clk_smp``, because the reset synchronizer and the bridge's ``clk_smp`` half
+lie in the gap, too far from any band island. There are no corner islands.
+The logic spares carry ``dont_touch``, so that repair leaves them alone, and
+a later metal-only change must clear it before it rewires one.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first pass (run 14 in ``runs/``) ran the flow to GDS, every
+check of sign-off and every own check. Its RTL is frozen at commit 8302465,
+which holds ``deep/depth_rtl.patch`` as it stands, and the outline is fixed
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 2399.04 x 1515.78 um (3,636,417 um\ :sup:`2`, 3.636 mm\ :sup:`2`)
+   * - core
+     - 2363.52 x 1477.98 um (3.493 mm\ :sup:`2`)
+   * - utilization at the floorplan
+     - 52.0%
+
+A later change to the derivative's RTL needs a reason from a report, a review
+or a failing test, and the outline no longer follows the netlist's area.

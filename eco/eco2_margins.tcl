@@ -3,9 +3,17 @@ foreach name {ECO_IN_ODB ECO_OUT_ODB ECO_PARASITICS ECO_DONT_USE ECO_FUNC_SDC EC
     utl::error FLW 921 "$name is not set"
   }
 }
+
+# The macro, its views, the margins and the names of new cells are those of ECO 2 unless the caller sets them.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set sram [setting ECO_SRAM RM_IHPSG13_1P_512x32_c2_bm_bist]
+set sram_dir [setting ECO_SRAM_LIB_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib]
 set stdcell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sram RM_IHPSG13_1P_512x32_c2_bm_bist
 set views [dict create \
   slow [list $stdcell_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/${sram}_slow_1p08V_125C.lib \
     $::env(ECO_PARASITICS)/slow_1p08V_125C.spef] \
@@ -19,10 +27,16 @@ foreach file [concat [join [dict values $views]] [dict values $modes] $::env(ECO
 }
 
 # margins to take back
-# An SRAM input pin whose slew is within 5% of the macro's limit gets a buffer beside it, and every hold
-# endpoint under 10 ps gets a buffer in front of it.
-set slew_fraction 0.95
-set hold_margin 0.010
+# An SRAM input pin whose slew reaches the given fraction of its limit in the views above gets a buffer beside
+# it, and every hold endpoint under the hold margin (ns) gets a buffer in front of it.
+set slew_fraction [setting ECO_SLEW_FRACTION 0.95]
+set hold_margin [setting ECO_HOLD_MARGIN 0.010]
+if {![string is double -strict $slew_fraction] || $slew_fraction <= 0 || $slew_fraction > 1
+    || ![string is double -strict $hold_margin]} {
+  utl::error FLW 933 "slew fraction $slew_fraction or hold margin $hold_margin is not a number in range"
+}
+set slew_percent [format %g [expr {100 * (1 - $slew_fraction)}]]
+set hold_ps [format %g [expr {1000 * $hold_margin}]]
 set max_rounds 3
 
 define_corners slow fast
@@ -53,7 +67,8 @@ if {[dict size $sizes] == 0} {
   utl::error FLW 924 "no buffer of the kit is allowed"
 }
 set buffer_master [[ord::get_db] findMaster [dict get $sizes [lindex [lsort -integer [dict keys $sizes]] 0]]]
-puts "eco2 margins buffer: [$buffer_master getName] ([join $banned {, }] banned)"
+set label [setting ECO_MARGIN_LABEL eco2]
+puts "$label margins buffer: [$buffer_master getName] ([join $banned {, }] banned)"
 
 # modes
 # The two modes' SDCs set different constraints on the same ports, so each is read into a cleared timer. The SDC
@@ -175,11 +190,11 @@ proc measure {} {
 # the first free index after any earlier run's names
 proc next_name {kind} {
   set index 0
-  while {[$::block findInst eco2_margin_${kind}_$index] ne "NULL"
-      || [$::block findNet eco2_margin_${kind}_${index}_net] ne "NULL"} {
+  while {[$::block findInst ${::label}_margin_${kind}_$index] ne "NULL"
+      || [$::block findNet ${::label}_margin_${kind}_${index}_net] ne "NULL"} {
     incr index
   }
-  return eco2_margin_${kind}_$index
+  return ${::label}_margin_${kind}_$index
 }
 
 # A buffer placed at the load pin takes that pin alone onto a net of its own, and every other load stays where
@@ -254,8 +269,9 @@ while {1} {
   }
   if {[dict size $slew_pins] == 0 && [dict size $hold_pins] == 0} break
   if {$round == $max_rounds} {
-    utl::error FLW 929 "after $round rounds, [dict size $slew_pins] SRAM pins are within 5% of their limit and\
-      [dict size $hold_pins] endpoints under [expr {1000 * $hold_margin}] ps: [dict keys $slew_pins] [dict keys $hold_pins]"
+    utl::error FLW 929 "after $round rounds, [dict size $slew_pins] SRAM pins are within $slew_percent% of their\
+      limit and [dict size $hold_pins] endpoints under [expr {1000 * $hold_margin}] ps: [dict keys $slew_pins]\
+      [dict keys $hold_pins]"
   }
   incr round
 
@@ -263,17 +279,17 @@ while {1} {
   dict for {pin values} $slew_pins {
     lassign $values slew limit
     foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match eco2_margin_slew_* [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal] && [string match ${label}_margin_slew_* [[$iterm getInst] getName]]} {
         utl::error FLW 930 "$pin is at [format %.4f $slew] ns against [format %.4f $limit] ns behind its own buffer"
       }
     }
-    puts [format "eco2 margins round %d slew: %s at %.4f ns of %.4f ns; %s" $round $pin $slew $limit \
+    puts [format "$label margins round %d slew: %s at %.4f ns of %.4f ns; %s" $round $pin $slew $limit \
       [buffer_load slew $pin]]
     dict set watched $pin slew
   }
   dict for {pin values} $hold_pins {
     lassign $values slack start mode corner
-    puts [format "eco2 margins round %d hold: %s from %s at %+.4f ns (%s, %s); %s" $round $pin $start $slack \
+    puts [format "$label margins round %d hold: %s from %s at %+.4f ns (%s, %s); %s" $round $pin $start $slack \
       $mode $corner [buffer_load hold $pin]]
     dict set watched $pin hold
   }
@@ -287,7 +303,7 @@ foreach buffer $added {
   set box [$net getTermBBox]
   set length [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
   lassign [$buffer getLocation] x y
-  puts [format "eco2 margins placed: %s at (%.2f %.2f) um, %s %.1f um" [$buffer getName] \
+  puts [format "$label margins placed: %s at (%.2f %.2f) um, %s %.1f um" [$buffer getName] \
     [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] \
     [$net getName] $length]
 }
@@ -300,7 +316,7 @@ proc slew_cell {values} {
 proc slack_cell {values} {
   return [format "%+.4f (%s)" {*}$values]
 }
-set row "eco2 margins %-50s %-72s %s"
+set row "$label margins %-50s %-72s %s"
 puts [format $row figure before "after, estimate"]
 foreach mode {func shift} {
   foreach corner {slow fast} {
@@ -308,10 +324,10 @@ foreach mode {func shift} {
     set new [dict get $figures $mode $corner]
     puts [format $row "SRAM input slew / limit, $mode $corner" [slew_cell [dict get $old slew]] \
       [slew_cell [dict get $new slew]]]
-    puts [format $row "SRAM inputs within 5% of the limit, $mode $corner" [llength [dict get $old near]] \
-      [llength [dict get $new near]]]
+    puts [format $row "SRAM inputs within $slew_percent% of the limit, $mode $corner" \
+      [llength [dict get $old near]] [llength [dict get $new near]]]
     puts [format $row "hold slack, $mode $corner" [slack_cell [dict get $old hold]] [slack_cell [dict get $new hold]]]
-    puts [format $row "hold endpoints under 10 ps, $mode $corner" [llength [dict get $old misses]] \
+    puts [format $row "hold endpoints under $hold_ps ps, $mode $corner" [llength [dict get $old misses]] \
       [llength [dict get $new misses]]]
     puts [format $row "setup slack, $mode $corner" [slack_cell [dict get $old setup]] [slack_cell [dict get $new setup]]]
   }
@@ -322,14 +338,20 @@ puts [format $row "buffers added" 0 [llength $added]]
 dict for {pin kind} $watched {
   foreach mode {func shift} {
     set values [lmap corner {slow fast} {format %s\ %.4f $corner [dict get $figures $mode $corner pins $pin]}]
-    puts "eco2 margins after $kind: $pin, $mode, [join $values {, }]"
+    puts "$label margins after $kind: $pin, $mode, [join $values {, }]"
   }
 }
 
+# A setup miss that the edits made is an error. One that the start database already had, and that the edits did
+# not deepen, is left to the caller's timing closure.
 foreach mode {func shift} {
   foreach corner {slow fast} {
-    if {[lindex [dict get $figures $mode $corner setup] 0] < 0} {
+    set after [lindex [dict get $figures $mode $corner setup] 0]
+    set start [lindex [dict get $before $mode $corner setup] 0]
+    if {$after < 0 && $after < $start - 0.0005} {
       utl::error FLW 931 "setup misses in $mode at $corner after the edits"
+    } elseif {$after < 0} {
+      puts [format "$label margins setup miss of the start database kept: %+.4f ns in %s at %s" $after $mode $corner]
     }
   }
 }
@@ -337,4 +359,4 @@ foreach mode {func shift} {
 # The new cells need their supplies, and their nets are left for the route stage.
 global_connect
 write_db $::env(ECO_OUT_ODB)
-puts "eco2 margins: [llength $added] buffers in $round rounds, written to $::env(ECO_OUT_ODB)"
+puts "$label margins: [llength $added] buffers in $round rounds, written to $::env(ECO_OUT_ODB)"

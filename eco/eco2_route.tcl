@@ -69,12 +69,19 @@ dict for {name net} $reroute {
     utl::error FLW 943 "$name carries a non-default rule and was changed"
   }
 }
-if {[dict size $reroute] == 0} {
+if {[dict size $reroute] == 0 && ![env_var_equals ECO_ALLOW_UNCHANGED 1]} {
   utl::error FLW 944 "no net differs from $::env(ECO_START)"
 }
 set channel [open $::env(REPORTS_DIR)/eco2_rerouted.txt w]
 puts $channel [join [lsort [dict keys $reroute]] "\n"]
 close $channel
+
+# A caller whose edits may be empty lets the database pass through as it is.
+if {[dict size $reroute] == 0} {
+  puts "eco2 route: no net differs from $::env(ECO_START), nothing rerouted"
+  write_db $::env(RESULTS_DIR)/5_eco_route.odb
+  exit
+}
 
 # The router's incremental mode needs a global route of its own first. Without it, a net made in an earlier
 # session gets no guide, and the detailed router leaves it open. The router then reroutes only the nets that

@@ -10,13 +10,17 @@ VIEWS_OPENROAD = timeout 3600 openroad -no_splash -no_init -threads 4 -exit
 
 # corners: Liberty and the extraction that sign-off reads, the level's rules scaled by scripts/extract.tcl
 VIEWS_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
-VIEWS_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEWS_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEWS_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(VIEWS_SRAM)
 VIEWS_LIBS_slow = $(VIEWS_CELL_LIB)_slow_1p08V_125C.lib $(VIEWS_SRAM_LIB)_slow_1p08V_125C.lib
 VIEWS_LIBS_typ = $(VIEWS_CELL_LIB)_typ_1p20V_25C.lib $(VIEWS_SRAM_LIB)_typ_1p20V_25C.lib
 VIEWS_LIBS_fast = $(VIEWS_CELL_LIB)_fast_1p32V_m40C.lib $(VIEWS_SRAM_LIB)_fast_1p32V_m55C.lib
 VIEWS_SPEF_slow = slow_1p08V_125C.spef
 VIEWS_SPEF_typ = typ_1p20V_25C.spef
 VIEWS_SPEF_fast = fast_1p32V_m40C.spef
+
+# functional constraints, read in this order
+VIEWS_FUNC_SDC = constraints/trg_func.sdc
 
 # Arguments: level, output folder. The extraction goes to OUT/work, and the functional SDC without its
 # set_driving_cell lines to OUT/work/model.sdc.
@@ -25,7 +29,7 @@ define views_extract
 	@test -f $(VIEWS_RULES_$(1)) || { echo "views-$(1): no extraction rules $(VIEWS_RULES_$(1))"; exit 1; }
 	mkdir -p $(2)/work
 	rm -f $(2)/work/*.spef $(2)/work/*.lib $(2)/work/*.lef $(2)/work/slews_*.txt
-	grep -v '^set_driving_cell' constraints/trg_func.sdc >$(2)/work/model.sdc
+	grep -hv '^set_driving_cell' $(VIEWS_FUNC_SDC) >$(2)/work/model.sdc
 	ODB_FILE=$(VIEWS_RESULTS_$(1))/6_final.odb RULES=$(VIEWS_RULES_$(1)) OUT_DIR=$(2)/work \
 		$(VIEWS_OPENROAD) scripts/extract.tcl >$(2)/work/extract.log 2>&1 || \
 		{ tail -20 $(2)/work/extract.log; exit 1; }
@@ -40,7 +44,7 @@ define views_level
 	rm -f $(VIEWS_DIR)/$(1)/trg_top*
 	cp $(VIEWS_RESULTS_$(1))/6_final.gds $(VIEWS_DIR)/$(1)/trg_top.gds
 	cp $(VIEWS_RESULTS_$(1))/6_final.v $(VIEWS_DIR)/$(1)/trg_top.v
-	cp constraints/trg_func.sdc $(VIEWS_DIR)/$(1)/trg_top_func.sdc
+	cat $(VIEWS_FUNC_SDC) >$(VIEWS_DIR)/$(1)/trg_top_func.sdc
 	cp constraints/trg_shift.sdc $(VIEWS_DIR)/$(1)/trg_top_shift.sdc
 	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_DIR)/$(1)/work/$(VIEWS_SPEF_$(corner)) \
 		$(VIEWS_DIR)/$(1)/trg_top_$(corner).spef;)
@@ -52,7 +56,7 @@ define views_level
 			fast) libs="$(VIEWS_LIBS_fast)"; spef=$(VIEWS_SPEF_fast); lef= ;; \
 		esac; \
 		VIEWS_ODB=$(VIEWS_RESULTS_$(1))/6_final.odb VIEWS_LIBS="$$libs" VIEWS_SPEF=$(VIEWS_DIR)/$(1)/work/$$spef \
-			VIEWS_SDC=constraints/trg_func.sdc SLEWS_FILE=$(VIEWS_DIR)/$(1)/work/slews_$$corner.txt \
+			VIEWS_SDC="$(VIEWS_FUNC_SDC)" SLEWS_FILE=$(VIEWS_DIR)/$(1)/work/slews_$$corner.txt \
 			$(VIEWS_OPENROAD) scripts/port_slews.tcl >$(VIEWS_DIR)/$(1)/work/slews_$$corner.log 2>&1 || \
 			{ tail -20 $(VIEWS_DIR)/$(1)/work/slews_$$corner.log; exit 1; }; \
 		env -u TRG_SCAN_FREE VIEWS_ODB=$(VIEWS_RESULTS_$(1))/6_final.odb VIEWS_LIBS="$$libs" \
@@ -92,7 +96,7 @@ define views_check
 		esac; \
 		log=$(CHECK_VIEWS_DIR)/$(1)/check_$$corner.log; \
 		VIEWS_ODB=$(VIEWS_RESULTS_$(1))/6_final.odb VIEWS_LIBS="$$libs" \
-			VIEWS_SPEF=$(CHECK_VIEWS_DIR)/$(1)/work/$$spef VIEWS_SDC=constraints/trg_func.sdc \
+			VIEWS_SPEF=$(CHECK_VIEWS_DIR)/$(1)/work/$$spef VIEWS_SDC="$(VIEWS_FUNC_SDC)" \
 			SLEWS_FILE=$(CHECK_VIEWS_DIR)/$(1)/work/slews_$$corner.txt \
 			$(VIEWS_OPENROAD) scripts/port_slews.tcl >$$log 2>&1 || \
 			{ printf '%-34s FAIL  no port slews\n' "views $$corner"; tail -5 $$log; status=1; continue; }; \

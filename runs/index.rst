@@ -245,3 +245,23 @@ table.
      - 0
      - 787,375 / 787,377 / 788,707 / 808,310 / 808,310
      - r13_release_1_3.rst
+   * - 14a
+     - ``trg_deep``, global route; spares re-placed by the second global
+       placement, spare check failed
+     - +0.21
+     - 0
+     -
+     - 0
+     -
+     - not kept
+     - r14_deep_first_pass.rst
+   * - 14
+     - ``trg_deep`` first pass, GDS and full sign-off (spares held through
+       global placement)
+     - -0.033 (sign-off)
+     - -0.033
+     - +0.016 (sign-off)
+     - 0
+     - 0
+     - 820,490
+     - r14_deep_first_pass.rst

@@ -9,24 +9,28 @@ foreach name {ODB_FILE SDC_FILE CORNER} {
   }
 }
 set corner $::env(CORNER)
-set mode [file rootname [file tail $::env(SDC_FILE)]]
+set mode [file rootname [file tail [lindex $::env(SDC_FILE) 0]]]
 set label "$corner [string map {trg_ {}} $mode]"
 
 # views of the corner
+# SRAM_LIBERTY is the path of the macro's Liberty files without the corner suffix.
+set sram [expr {[info exists ::env(TRG_SRAM)] ? $::env(TRG_SRAM) : "RM_IHPSG13_1P_512x32_c2_bm_bist"}]
+if {[info exists ::env(SRAM_LIBERTY)]} {
+  set sram_liberty $::env(SRAM_LIBERTY)
+} else {
+  set sram_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$sram
+}
 set stdcell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 switch -- $corner {
   slow {
-    set libraries [list $stdcell_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
-      $sram_dir/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+    set libraries [list $stdcell_dir/sg13g2_stdcell_slow_1p08V_125C.lib ${sram_liberty}_slow_1p08V_125C.lib]
   }
   fast {
-    set libraries [list $stdcell_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
-      $sram_dir/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+    set libraries [list $stdcell_dir/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_liberty}_fast_1p32V_m55C.lib]
   }
   default { fail "unknown corner $corner" }
 }
-foreach file [concat $libraries [list $::env(ODB_FILE) $::env(SDC_FILE)]] {
+foreach file [concat $libraries [list $::env(ODB_FILE)] $::env(SDC_FILE)] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -50,7 +54,9 @@ proc set_max_transition {args} {
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach file $::env(SDC_FILE) {
+  read_sdc $file
+}
 
 # parasitics
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
@@ -89,7 +95,7 @@ foreach pin $sinks {
     fail "clock path of [get_full_name $pin] starts at [get_full_name [$start pin]]"
   }
   lappend arrivals [list [get_full_name $pin] [expr {([$path arrival] - [$start arrival]) / $time_unit}]]
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram} {
     incr sram_count
   }
   foreach tree_pin [$path pins] {
@@ -113,7 +119,7 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   }
 }
 
-set sram_total [llength [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]]
+set sram_total [llength [get_cells -quiet -hierarchical -filter "ref_name == $sram"]]
 if {$sram_count != 8 || $sram_total != 8} {
   fail "$sram_count of $sram_total SRAM clock pins on clk_smp, 8 expected"
 }

@@ -19,7 +19,9 @@ foreach file $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+foreach file $::env(VIEWS_SDC) {
+  read_sdc $file
+}
 read_spef $::env(VIEWS_SPEF)
 write_port_slews $::env(SLEWS_FILE)
 puts "port slews     PASS  [llength [all_inputs]] inputs in $::env(SLEWS_FILE)"

@@ -4,6 +4,7 @@ set -euo pipefail
 out=${OUT_DIR:-build/checks/xprop}
 netlist=${NETLIST:-}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sram_model=${SRAM_MODEL:-$sram/${TRG_SRAM:-RM_IHPSG13_1P_512x32_c2_bm_bist}.v}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 item="reset xprop"
 [ -z "$netlist" ] || item="reset xprop netlist"
@@ -36,7 +37,7 @@ else
   [ "$flops" -gt 0 ] && [ "$flops" -eq "$delayed" ] ||
     fail "the Q delay reached $delayed of $flops flip-flop models in $cells/sg13g2_stdcell.v"
 fi
-for file in $sources; do
+for file in $sources $sram_model; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 
@@ -44,7 +45,7 @@ done
 # so those lines are left out of the log.
 status=0
 timeout 300 iverilog -g2012 -DFUNCTIONAL -s $bench -o "$out/reset_xprop.vvp" \
-  tests/$bench.sv $sources $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  tests/$bench.sv $sources $sram_model \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $cell_models $cells/sg13g2_udp.v \
   >"$out/build_all.log" 2>&1 || status=$?
 grep -v "sorry: ifnone with an edge-sensitive path is not supported" "$out/build_all.log" >"$out/build.log" || true

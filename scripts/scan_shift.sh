@@ -7,6 +7,7 @@ export CHAINS_FILE=${CHAINS_FILE:-$results/scan_chains.tsv}
 export OUT_DIR=${OUT_DIR:-build/checks/scan}
 export NETLIST_FILE=${NETLIST_FILE:-}
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+black_box=${SRAM_BLACK_BOX:-tests/models/sram_black_box.v}
 mkdir -p "$OUT_DIR"
 
 fail() {
@@ -30,7 +31,7 @@ timeout 300 yosys -q -l "$OUT_DIR/cells.log" \
 timeout 1200 verilator --binary --timing -j 4 --build-jobs 4 --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style \
   --top-module scan_shift_tb -I"$OUT_DIR" --Mdir "$OUT_DIR/obj" \
   tests/scan_shift_tb.sv "$netlist" "$OUT_DIR/cells.v" tests/models/sg13g2_slgcp_1.v \
-  tests/models/sram_black_box.v >"$OUT_DIR/build.log" 2>&1 ||
+  "$black_box" >"$OUT_DIR/build.log" 2>&1 ||
   fail "verilator stopped, see $OUT_DIR/build.log"
 timeout 600 "$OUT_DIR/obj/Vscan_shift_tb" >"$OUT_DIR/run.log" 2>&1 ||
   fail "simulation stopped, see $OUT_DIR/run.log"

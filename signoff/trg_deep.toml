@@ -80,3 +80,47 @@ reason = "no register has a bit in these positions and ID (0x5452_4701) has them
 what = "unread_input"
 names = ["htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "NONSEQ and SEQ transfers are taken alike, and no register is wider than 14 bits"
+
+[[rebuilt]]
+committed = "views/trg_deep/trg_top.lef"
+built = "build/views/trg_deep/trg_top.lef"
+
+[[rebuilt]]
+committed = "views/trg_deep/trg_top_*.lib"
+built = "build/views/trg_deep/trg_top_*.lib"
+
+# the own checks of the derivative, each on one bad input
+[[fault]]
+name = "read_check_one_cycle"
+build = "patch -p1 -s -d build/deep/src < tests/faults/deep_one_cycle_read.patch"
+command = "make -o deep-src deep-read-check"
+says = "ring read check: FAIL"
+needs = ["build/deep/src/rtl/clock_gate.sv", "build/deep/src/rtl/sync_bit.sv", "build/deep/src/rtl/reset_sync.sv", "build/deep/src/rtl/ring_sram.sv", "build/deep/src/rtl/trg_lane.sv", "build/deep/src/rtl/trg_combiner.sv", "build/deep/src/rtl/trg_sequencer.sv", "build/deep/src/rtl/trg_ring.sv", "build/deep/src/rtl/trg_readout.sv", "build/deep/src/rtl/trg_ahb.sv", "build/deep/src/rtl/trg_top.sv", "build/deep/src/model/trg_model_pkg.sv", "build/deep/src/tb/trg_tb.sv"]
+
+[[fault]]
+name = "read_paths_single_cycle"
+build = "sed -i '/^set_multicycle_path/d' constraints/trg_deep_func.sdc"
+command = "make deep-read-paths"
+says = "read paths: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb", "build/flow/results/ihp-sg13g2/trg/deep_final/6_final.spef"]
+
+[[fault]]
+name = "macro_views_without_limits"
+build = "sed -i '/max_transition/d' build/deep/kit/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib"
+command = "python3 deep/sram_liberty.py --liberty build/deep/kit/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib --out build/faults/deep_kit"
+says = "no input slew limit found"
+needs = ["build/deep/kit/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib"]
+
+[[fault]]
+name = "spares_gap_without_clk_smp_flops"
+build = "DAMAGE=gap_clk_smp_on_hclk ODB_FILE=build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb openroad -exit -no_init -threads 1 tests/faults/spares.tcl"
+command = "make check-spares-deep"
+says = "FAIL"
+needs = ["build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb", "build/flow/results/ihp-sg13g2/trg/deep_final/scan_chains.tsv"]
+
+[[fault]]
+name = "floorplan_register_in_corner_strip"
+build = "DAMAGE=register_in_strip ODB_FILE=build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb openroad -exit -no_init -threads 1 tests/faults/floorplan.tcl"
+command = "make deep-check-floorplan"
+says = "corner strips                FAIL"
+needs = ["build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb", "build/flow/results/ihp-sg13g2/trg/deep_final/6_final.sdc", "build/flow/results/ihp-sg13g2/trg/deep/2_floorplan.odb"]

@@ -41,6 +41,18 @@ switch $::env(DAMAGE) {
     set layer [$tech findLayer TopMetal2]
     odb::dbSBox_create $wire $layer [$core xMin] [$core yMin] [expr {[$core xMin] + 10000}] [$core yMax] STRIPE
   }
+  register_in_strip {
+    set core [$block getCoreArea]
+    set register NULL
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[[$inst getMaster] isSequential] && [string match {g_lane\[0\].u_lane.sample_s0*} $name]} {
+        set register $inst
+        break
+      }
+    }
+    $register setLocation [expr {[$core xMin] + 20000}] [expr {[$core yMax] - 100000}]
+  }
   default {
     error "unknown damage $::env(DAMAGE)"
   }

@@ -74,6 +74,13 @@ switch $::env(DAMAGE) {
   ring_flop_on_island_clock {
     move [pin spare_ring0_flop0 CLK] [$block findNet spare_band00_clock_net]
   }
+  gap_clk_smp_on_hclk {
+    foreach island {gap_west gap_east} {
+      foreach index {4 5 6 7} {
+        move [pin spare_${island}_flop$index CLK] [$block findNet hclk]
+      }
+    }
+  }
   default {
     error "unknown damage $::env(DAMAGE)"
   }

@@ -1,0 +1,88 @@
+# margins and layout finish of the derivative, in the flow variant deep_final
+# A stage runs again when the digest of its inputs and settings, the stage before included, differs from its
+# stamp.
+
+DEEP_FINAL_VARIANT = deep_final
+DEEP_FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trg/$(DEEP_FINAL_VARIANT)
+DEEP_FINAL_REPORTS = $(DEEP_DIR)/final
+DEEP_FINAL_THREADS = $(ECO_THREADS)
+DEEP_FUNC_SDC = deep/flow_func.sdc
+DEEP_SHIFT_SDC = constraints/trg_shift.sdc
+
+# SRAM inputs get a buffer from 95% of the limit in the flow's views (0.565 ns at the slow corner), that is from
+# 0.537 ns, because the stage times the layout as it was before the buffers' nets are rerouted. Those nets change
+# the coupling of the SRAM input nets beside them, which moved untouched pins by up to 26 ps in a trial on the
+# base's routed database.
+DEEP_SLEW_FRACTION = 0.95
+DEEP_HOLD_MARGIN = 0.010
+
+DEEP_FINAL_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DEEP_CONFIG) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(DEEP_FINAL_VARIANT) VERILOG_FILES="$(abspath $(DEEP_FILES))" \
+	NUM_CORES=$(DEEP_FINAL_THREADS) RCX_RULES=$(abspath $(ECO_RULES)) \
+	LAYER_PARASITICS_FILE=$(abspath $(ECO_KIT)/setRC.tcl) ECO_RULES=$(abspath $(ECO_RULES)) \
+	ECO_DONT_USE=$(abspath $(ECO_KIT)/dont_use.txt)
+DEEP_FINAL_OPENROAD = timeout 3600 openroad -exit -no_init -threads $(DEEP_FINAL_THREADS)
+DEEP_FINAL_SETTINGS = $(DEEP_FINAL_VARIANT) $(DEEP_SRAM) $(DEEP_SLEW_FRACTION) $(DEEP_HOLD_MARGIN) \
+	$(DEEP_FINAL_THREADS)
+
+# Arguments: stage, stage before, inputs, database, commands.
+define deep_final_stage
+	@mkdir -p $(STAMPS) $(DEEP_FINAL_REPORTS)
+	@digest=$$( (echo $(DEEP_FINAL_SETTINGS) $(3); cat $(STAMPS)/deep_$(2) $(wildcard $(3))) 2>/dev/null | \
+		sha256sum | cut -c1-64); \
+	if [ -f $(DEEP_FINAL_RESULTS)/$(4) ] && [ "$$digest" = "$$(cat $(STAMPS)/deep_$(1) 2>/dev/null)" ]; then \
+		echo "deep $(1): up to date"; \
+	else \
+		rm -f $(STAMPS)/deep_$(1) && $(5) && echo $$digest > $(STAMPS)/deep_$(1); \
+	fi
+endef
+
+DEEP_MARGINS_INPUTS = eco/eco2_margins.tcl scripts/extract.tcl $(ECO_RULES) $(ECO_KIT)/dont_use.txt \
+	$(DEEP_FUNC_SDC) constraints/trg_func.sdc constraints/trg_deep_func.sdc $(DEEP_SHIFT_SDC) \
+	$(DEEP_KIT)/$(DEEP_SRAM)_slow_1p08V_125C.lib $(DEEP_KIT)/$(DEEP_SRAM)_fast_1p32V_m55C.lib
+DEEP_FINISH_INPUTS = eco/eco2_route.tcl eco/eco_finish.tcl $(ECO_KIT)/setRC.tcl $(DEEP_CONFIG) flow/config.mk \
+	flow/route.mk flow/route_layers.tcl
+
+.PHONY: deep-margins deep-final
+
+# SRAM input buffers and hold margins, timed on the routed database's extraction with the updated kit's rules
+deep-margins: deep-route
+	$(call deep_final_stage,margins,route,$(DEEP_MARGINS_INPUTS),5_deep_margins.odb, \
+		rm -rf $(DEEP_FINAL_RESULTS)/5_deep_margins.odb $(DEEP_FINAL_REPORTS)/parasitics && \
+		{ ODB_FILE=$(DEEP_RESULTS)/5_2_route.odb RULES=$(ECO_RULES) OUT_DIR=$(DEEP_FINAL_REPORTS)/parasitics \
+			$(DEEP_FINAL_OPENROAD) scripts/extract.tcl >$(DEEP_FINAL_REPORTS)/extract.log 2>&1 || \
+			{ tail -n 20 $(DEEP_FINAL_REPORTS)/extract.log; exit 1; }; } && \
+		grep -h '^extraction' $(DEEP_FINAL_REPORTS)/extract.log && \
+		$(DEEP_FINAL_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco2_margins.tcl RUN_LOG_NAME_STEM=6_0_margins \
+			ECO_IN_ODB=$(abspath $(DEEP_RESULTS)/5_2_route.odb) \
+			ECO_OUT_ODB=$(abspath $(DEEP_FINAL_RESULTS)/5_deep_margins.odb) \
+			ECO_PARASITICS=$(abspath $(DEEP_FINAL_REPORTS)/parasitics) \
+			ECO_FUNC_SDC=$(abspath $(DEEP_FUNC_SDC)) ECO_SHIFT_SDC=$(abspath $(DEEP_SHIFT_SDC)) \
+			ECO_SRAM=$(DEEP_SRAM) ECO_SRAM_LIB_DIR=$(abspath $(DEEP_KIT)) ECO_SLEW_FRACTION=$(DEEP_SLEW_FRACTION) \
+			ECO_HOLD_MARGIN=$(DEEP_HOLD_MARGIN) ECO_MARGIN_LABEL=deep \
+			>$(DEEP_FINAL_REPORTS)/margins.log 2>&1; status=$$?; \
+		grep -h '^deep margins' $(DEEP_FINAL_REPORTS)/margins.log; \
+		test $$status -eq 0 && test -f $(DEEP_FINAL_RESULTS)/5_deep_margins.odb || \
+			{ tail -n 20 $(DEEP_FINAL_REPORTS)/margins.log; exit 1; })
+
+# incremental route of the changed nets, fill, open-net check, final report and GDS
+# With no margin taken, the database passes through without a reroute.
+deep-final: deep-margins
+	$(call deep_final_stage,final,margins,$(DEEP_FINISH_INPUTS),6_final.gds, \
+		rm -f $(DEEP_FINAL_RESULTS)/5_eco_route.odb $(DEEP_FINAL_RESULTS)/6_1_fill.odb \
+			$(DEEP_FINAL_RESULTS)/6_final.odb $(DEEP_FINAL_RESULTS)/6_final.gds && \
+		$(DEEP_FINAL_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=6_0_route \
+			ECO_START=$(abspath $(DEEP_RESULTS)/5_2_route.odb) \
+			ECO_IN_ODB=$(abspath $(DEEP_FINAL_RESULTS)/5_deep_margins.odb) ECO_ALLOW_UNCHANGED=1 \
+			>$(DEEP_FINAL_REPORTS)/route.log 2>&1 && \
+		$(DEEP_FINAL_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_finish \
+			>$(DEEP_FINAL_REPORTS)/finish.log 2>&1 && \
+		test -f $(DEEP_FINAL_RESULTS)/6_1_fill.odb && \
+		cp $(DEEP_RESULTS)/5_1_grt.sdc $(DEEP_FINAL_RESULTS)/6_1_fill.sdc && \
+		cp $(DEEP_RESULTS)/5_1_grt.sdc $(DEEP_FINAL_RESULTS)/6_final.sdc && \
+		cp $(DEEP_RESULTS)/scan_chains.tsv $(DEEP_FINAL_RESULTS)/scan_chains.tsv && \
+		$(DEEP_FINAL_RUN) do-6_report do-gds >$(DEEP_FINAL_REPORTS)/final.log 2>&1 && \
+		test -f $(DEEP_FINAL_RESULTS)/6_final.gds; status=$$?; \
+		grep -h '^eco' $(DEEP_FINAL_REPORTS)/route.log $(DEEP_FINAL_REPORTS)/finish.log 2>/dev/null; \
+		test $$status -eq 0 || { tail -n 20 $(DEEP_FINAL_REPORTS)/route.log $(DEEP_FINAL_REPORTS)/finish.log \
+			$(DEEP_FINAL_REPORTS)/final.log 2>/dev/null; exit 1; })

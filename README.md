@@ -13,6 +13,11 @@ programmable (bit 8 of `TRIG_WIDTH`, `INVERT`). The chip's base layers are those
 `trg_eco4` is signed off its metal revision is `trg_eco4` on them: Metal1 to Metal4 and Via1 to Via3 change, every
 other mask stays as it is.
 
+`trg_deep` (release 1.4, in progress) is a derivative with the function of `trg_eco4` and twice the history: eight
+1024x32 macros, 1,024 samples per channel (8.53 us at 120 MHz), in an outline of its own (2399.04 x 1515.78 um),
+built from RTL to GDS under the updated kit. Its first pass (run 14) ran every check of sign-off and every own check,
+and its RTL is frozen; closure follows.
+
 The ports and registers are specified in `doc/interface.rst`, the implementation in `doc/spec.rst`, the design
 review in `doc/design_review.rst`, and what chip integration receives in `doc/integration.rst`.
 
@@ -22,6 +27,8 @@ review in `doc/design_review.rst`, and what chip integration receives in `doc/in
 
 ![Nets of the trg_eco4 change (green) between islands band33, gap_east and band43, run 12](runs/change_trg_eco4.png)
 
+![Layout of the trg_deep first pass, run 14](runs/layout_trg_deep.png)
+
 ## Targets
 
 At the slow corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner. The base column comes from
@@ -30,26 +37,28 @@ run 06 (`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24), the pulse
 (`runs/r08_pulse_width_eco.rst`, scripts of commit 5e1f2a3) and the spare-cell column from run 10
 (`runs/r10_spare_cells.rst`, scripts of commit 791aca2) and the metal-only column from run 12
 (`runs/r12_metal_only_change.rst`, scripts of commit 5a112a9), each read by its full sign-off run and the own checks
-on sign-off's extraction. The ECO levels are extracted with the updated rules.
+on sign-off's extraction. The ECO levels are extracted with the updated rules. The derivative's column comes from
+its first pass, run 14 (`runs/r14_deep_first_pass.rst`), read the same way with the updated rules; it is not signed
+off, and its misses stand in `signoff/pending`.
 
-| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | `trg_eco3` (run 10) | `trg_eco4` (run 12) | source |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | met | met | signoff slack |
-| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | +0.312 ns | +0.312 ns | signoff slack |
-| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | +0.020 ns | +0.020 ns | signoff slack |
-| clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | signoff sdc |
-| input and output delays | as specified per port | met | met | met | met | met | signoff slack and sdc |
-| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | 2.308 / 0.952 ns | 2.308 / 0.952 ns | scripts/clock_latency.tcl |
-| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | scripts/clock_latency.tcl |
-| trigger latency | at most 9 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles at both polarities | testbench, every run |
-| freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | met | met | signoff slack |
-| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | 0.78% | 0.78% (no cell changed) | scripts/hold_buffers.tcl |
-| banned cells | none after the kit update | 0 | 0 | 0 | 0 | 0 | scripts/count_banned.tcl |
-| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | signoff ir |
-| throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | 16 | 16 | testbench, workload run |
-| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | added 980, removed 0, resized 0, moved 0 of 35,280 against `trg_eco2` (2.78%) | none of 36,260 against `trg_eco3`; Metal1 to Metal4 and Via1 to Via3 differ | eco/count_changes.tcl, mask list |
-| `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | as `trg_eco2` | as `trg_eco2`, active high or low by `INVERT` | testbench |
-| SRAM input slew | macro limit (5% under from `trg_eco2` on) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | 0.54 ns | 0.54 ns | signoff electrical |
+| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | `trg_eco3` (run 10) | `trg_eco4` (run 12) | `trg_deep` (run 14, first pass) | source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | met | met | misses setup by 33 ps at the slow corner in func (pending) | signoff slack |
+| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | +0.312 ns | +0.312 ns | -0.033 ns (pending) | signoff slack |
+| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | +0.020 ns | +0.020 ns | +0.016 ns | signoff slack |
+| clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | signoff sdc |
+| input and output delays | as specified per port | met | met | met | met | met | met | signoff slack and sdc |
+| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | 2.308 / 0.952 ns | 2.308 / 0.952 ns | 2.536 / 1.039 ns | scripts/clock_latency.tcl |
+| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.712 ns slow (over, pending), 0.275 ns fast | scripts/clock_latency.tcl |
+| trigger latency | at most 9 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles at both polarities | 8 cycles at both polarities | testbench, every run |
+| freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | met | met | met | signoff slack |
+| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | 0.78% | 0.78% (no cell changed) | 0.63% (571 sg13g2_buf_2) | scripts/hold_buffers.tcl |
+| banned cells | none after the kit update | 0 | 0 | 0 | 0 | 0 | 0 | scripts/count_banned.tcl |
+| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | IRDROP | signoff ir |
+| throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | 16 | 16 | 16 | testbench, workload run |
+| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | added 980, removed 0, resized 0, moved 0 of 35,280 against `trg_eco2` (2.78%) | none of 36,260 against `trg_eco3`; Metal1 to Metal4 and Via1 to Via3 differ | new base layers | eco/count_changes.tcl, mask list |
+| `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | as `trg_eco2` | as `trg_eco2`, active high or low by `INVERT` | as `trg_eco4` | testbench |
+| SRAM input slew | macro limit (5% under from `trg_eco2` on) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | 0.54 ns | 0.54 ns | 0.461 ns of 0.565 (5% under 0.5952) | signoff electrical |
 
 Size and cost: 35,204 placed standard cells at the base (787,375 um2) with NUM_TERMS 6, die 2054.40 x 1300.32 um
 (2.671 mm2) at every level. Power on the workload is 72.5 mW at the base, 73.4 mW at `trg_eco` and `trg_eco2`, and
@@ -60,6 +69,12 @@ power check). The spare cells added 973 cells and 7 antenna diodes, for 19,603 u
 The metal-only change costs 1.7 mm of wire (2,341,460 um, +0.07%) and no measurable power (74.746 mW against
 74.745 mW in sign-off's power check); its masks differ from `trg_eco3`'s on Metal1 to Metal4 and Via1 to Via3 by
 945 um2 in all (run 12).
+
+`trg_deep` (run 14) has 820,490 um2 of standard cells (28,891 cells at synthesis, 808 of them spare cells with
+their ties added by the flow) beside 1,121,464 um2 of macros, in a die of 2399.04 x 1515.78 um (3.636 mm2), 52.0%
+utilization at the floorplan, with 2,371,100 um of wire. Its power on the workload is 77.41 mW against `trg_eco4`'s
+74.75 mW in sign-off's power check; the workload is the same test, and its activity window of 45.5 us against
+24.1 us covers the longer drain of 4,096 beats.
 
 ## Status
 
@@ -74,6 +89,19 @@ is `trg_eco4` on `trg_eco3`'s base layers. Release 1.2 is commit 4433272 (`runs/
 is commit ae9d008 (`runs/r09_release_1_1.rst`, run without the locked limits beside the clone, so its lock check was
 not applicable), and release 1.0 is commit ec5ea24 (`runs/r07_release_1_0.rst`).
 
+`trg_deep` has had its first full pass (run 14, `runs/r14_deep_first_pass.rst`): the flow from its own synthesis
+to GDS with the spare cells, the margin stage after routing and the views, `signoff run signoff/trg_deep.toml` of
+every check, and every own check on the database. Sign-off passed every check but slack, electrical, record and
+faults (the last two were configuration items of the first run, mended since; see the run record). Three
+misses stand in `signoff/pending` with their figures: setup -0.033 ns at one lane clock gate, nine `A_DOUT` pins
+over the macro's 64 fF, and clk_smp skew of 0.712 ns at the slow corner against 0.6 ns. The plan's own clock
+targets (2.5 ns insertion, 0.55 ns skew) and its 0.2 ns of setup slack for later changes are not met yet.
+Closure, integration notes and release 1.4 follow.
+
+The derivative's RTL is frozen at commit 8302465 (`deep/depth_rtl.patch` on top of the polarity patches), with
+its outline: die 2399.04 x 1515.78 um (3,636,417 um2), core 2363.52 x 1477.98 um, 52.0% utilization at the
+floorplan. A later change of the derivative's RTL needs a reason from a report, a review or a failing test.
+
 `trg_eco4` wires the polarity of `trig_out` on eleven spare cells of `trg_eco3` in Metal1 to Metal4 and Via1 to
 Via3 (run 12). Sign-off's frozen check holds the pins, pin order, outline, placement, base layers, clock tree and
 logic of `trg_eco3` and its Via4, Metal5, TopVia1 and TopMetal1, with the two spare flops, `trig_out` and the
@@ -86,7 +114,7 @@ check holds the outline, pins, pin order, placement, clock tree and logic of `tr
 flops whose scan input now comes from a spare listed as exceptions. Every spare sink arrives inside the existing
 clock window, and insertion delay and skew are those of `trg_eco2` (run 10). `trg_eco2` (run 08) added the
 `TRIG_WIDTH` register by a cone copy from the patched netlist. Each level has a late and an early Liberty view per
-corner, so the top needs no block-specific derate. Nothing stands in `signoff/pending`. The block is flat, so flat
+corner, so the top needs no block-specific derate. The released levels have nothing in `signoff/pending`; the rows there are `trg_deep`'s. The block is flat, so flat
 timing across a hierarchy has nothing to cover.
 
 Known weaknesses:
