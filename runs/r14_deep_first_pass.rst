@@ -95,6 +95,24 @@ two-cycle read: with two periods on the ``A_DOUT`` paths, placement no longer
 pulls the read data registers to their macro, and the ``A_DOUT`` nets average
 99 um (38 um in ``trg``) and reach 250 um.
 
+Two-cycle read
+--------------
+
+``make deep-read-paths`` on the final database, with the flow's extraction
+and propagated clocks at the slow corner, lists every ``A_DOUT`` path
+(``build/deep/read_paths.rpt``):
+
+.. code-block:: text
+
+   A_DOUT pin                                   endpoint                                       arrival  required    slack
+   g_ring[1].u_ring.u_sram.u_macro/A_DOUT[6]    g_ring[1].u_ring.read_data[6]$_DFF_P_/D         10.743    18.429    7.685
+   g_ring[0].u_ring.u_sram.u_macro/A_DOUT[6]    g_ring[0].u_ring.read_data[6]$_DFF_P_/D         10.575    18.260    7.686
+   read paths: 256 of 256 A_DOUT paths timed over two periods, worst slack 7.685 ns, propagated clocks
+
+Arrivals of 10.2 to 10.7 ns from the read edge would miss a one-cycle
+required time of about 10.0 ns by up to 0.7 ns, which confirms the plan's
+choice of a two-cycle read.
+
 Own checks
 ----------
 
@@ -126,6 +144,36 @@ The skew comes from rings 1 and 5, whose macro clock pins arrive at 2.49 and
 than the flow's estimate after the tree (1.93 ns). The lanes' registers lie
 between 1.84 and 2.30 ns and the spare ring flops between 1.82 and 2.03 ns.
 Only 65 sinks, all in rings 1 and 5, lie more than 0.6 ns after the earliest.
+
+Released levels rebuilt
+-----------------------
+
+The derivative changed scripts that the released levels run: ``flow/macros.tcl``,
+``flow/pins.tcl``, ``flow/pdn.tcl``, ``flow/cts.tcl`` and ``flow/cts_post.tcl``
+take the macro from ``TRG_SRAM`` (set in ``flow/config.mk``), ``flow/pdn.tcl``
+finds the strap offsets from the macro's supply pins, and
+``eco/eco2_margins.tcl`` and ``eco/eco2_route.tcl`` take the macro, views,
+limits and label as parameters whose defaults are the released values. A
+clone of the working tree with these scripts and an empty build folder ran
+``make final`` (31 min) and then ``make eco`` and ``make eco4`` (63 min), 8
+threads, with the base stages found up to date in the second step. Every
+released database equals the cached one of runs 05, 06, 08, 10 and 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - compared with the earlier build
+   * - ``trg``
+     - ``1_2_yosys.v``, ``6_final.v``, ``6_final.def``, ``6_final.sdc``,
+       ``scan_chains.tsv`` byte-identical
+   * - ``trg_eco``, ``trg_eco2``, ``trg_eco3``, ``trg_eco4``
+     - ``6_final.v``, ``6_final.def``, ``scan_chains.tsv`` byte-identical
+   * - ``trg_eco2`` and ``trg_eco4`` synthesis
+     - identical but for the source-path attributes, which name the
+       checkout's folder
+
+The GDS files were not compared, since their headers carry the date of writing.
 
 Next
 ----

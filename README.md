@@ -96,7 +96,9 @@ faults (the last two were configuration items of the first run, mended since; se
 misses stand in `signoff/pending` with their figures: setup -0.033 ns at one lane clock gate, nine `A_DOUT` pins
 over the macro's 64 fF, and clk_smp skew of 0.712 ns at the slow corner against 0.6 ns. The plan's own clock
 targets (2.5 ns insertion, 0.55 ns skew) and its 0.2 ns of setup slack for later changes are not met yet.
-Closure, integration notes and release 1.4 follow.
+Closure, integration notes and release 1.4 follow. The base and ECO scripts that now take
+the macro and the margins as parameters were rebuilt from an empty build folder: all five released levels came out
+with netlists and DEF byte-identical to runs 05, 06, 08, 10 and 12 (`runs/r14_deep_first_pass.rst`).
 
 The derivative's RTL is frozen at commit 8302465 (`deep/depth_rtl.patch` on top of the polarity patches), with
 its outline: die 2399.04 x 1515.78 um (3,636,417 um2), core 2363.52 x 1477.98 um, 52.0% utilization at the
@@ -165,6 +167,15 @@ Known weaknesses:
   bench's 50 MHz `hclk`, so the ARM races of the bench are ARMs that POST ignores. Only the 11 used spares were
   exercised; the spare cells left are tested by nothing.
 - The SRAM macros are black boxes in DRC and LVS; density rules were not checked.
+- `trg_deep` (run 14) is a first pass and not signed off: setup misses by 33 ps at a lane clock gate, nine
+  `A_DOUT` pins exceed the macro's 64 fF because the two-cycle read leaves the read data registers without a
+  timing pull, and clk_smp skew is 0.712 ns at the slow corner (rings 1 and 5 clock late); insertion is 2.536 ns
+  against the plan's 2.5 ns. All three stand in `signoff/pending`. The assertion of the two-cycle read reaches into
+  the design, so it runs in its own build (`make deep-read-check`) and not in sign-off's bench, gate-level or mutant
+  runs; the two new control mutants that survive sign-off's draw (`read_load` without reset, `read_done` stuck at 1)
+  are invisible at the ports, and the second fails that build. The SRAM input limit of 0.565 ns is carried by
+  run-time copies of the macro's Liberty views, because OpenSTA takes no pin in `set_max_transition`. The
+  derivative's spare check passes, but its spare cells, like `trg_eco3`'s, are tested by nothing that drives them.
 
 ## Spare cells and metal-only changes
 
@@ -225,20 +236,32 @@ of each mode); the LEF and Liberty files are committed under `views/` and held t
 check, and `make check-views` compares every port arc of the committed late and early Liberty views with flat timing
 of each level's database. The top reads the late view of a corner with `read_liberty -max` and the early view with
 `read_liberty -min`, and applies no derate of its own to the block (*Mariazell-TRG integration notes*, section
-Accuracy of the Liberty views). `make signoff` rebuilds all five levels from a clean build, runs the sign-off
+Accuracy of the Liberty views). `make signoff` rebuilds all five levels and the derivative from a clean build, runs the sign-off
 command on each level and then the project's own checks (`make checks`) on each database: clock insertion delay and
 skew at every corner and mode (with the new sinks of `trg_eco2` and the spare flops of `trg_eco3` listed),
 hold-buffer area and banned cells, a scan shift simulation through all 16 chains, a four-state reset simulation, and
 the floorplan check, the spare check on `trg_eco3` and `trg_eco4`, the four-state reset simulation of the
 `trg_eco4` netlist, the clock coupling list and the mask list of `trg_eco4` against `trg_eco3`, and finally
-`make check-views`. Each level's configuration plants the own checks' bad inputs as sign-off faults
+`make check-views`, and for `trg_deep` the own checks, the read path report and the ring read check. Each level's configuration plants the own checks' bad inputs as sign-off faults
 (`runs/own_checks_on_bad_inputs.rst`), the slow ones only with `--release`. `make signoff RELEASE=1` runs
 sign-off with `--release`.
+
+The derivative builds with `make deep-final`: `make deep-src` applies `deep/depth_rtl.patch` and
+`deep/depth_bench.patch` after the polarity patches to a copy in `build/deep/src`, `make deep-kit` writes the
+macro's views with 5% tighter input slew limits (`deep/sram_liberty.py`), and the base's flow runs under
+`deep/config.mk` in the flow variant `deep` through detailed routing, with the spare cells put in after the first
+global placement (`deep/spares.tcl`). `make deep-margins` and `make deep-final` take the SRAM input and hold margins
+on the routed database's extraction with the updated rules, route what they add, fill and write the GDS in the
+variant `deep_final`. `make deep-checks` runs the own checks on it, `make check-spares-deep` the spare check,
+`make deep-read-paths` lists every `A_DOUT` path with its two-period required time, `make deep-read-check` runs
+every bench run with the assertion of the two-cycle read, and `make views-trg_deep` writes its views. `make ci`
+adds the derivative's lock, design and bench checks, its flow through global placement, `signoff run --early` on
+that database, its floorplan check, the read path report on the placed database and the ring read check.
 
 ## Tools
 
 - `signoff`, the installed sign-off command. Only its verdict SIGNOFF PASS, at each of the levels `trg`, `trg_eco`,
-  `trg_eco2`, `trg_eco3` and `trg_eco4`, counts as signed off. The project writes no copy of its checks.
+  `trg_eco2`, `trg_eco3`, `trg_eco4` and `trg_deep`, counts as signed off. The project writes no copy of its checks.
 - OpenROAD-flow-scripts, with the project's own Tcl hooks in `flow/` and the ECO in `eco/`.
 - Yosys, with its built-in slang frontend.
 - Verilator and Icarus Verilog.
