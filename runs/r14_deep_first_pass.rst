@@ -84,7 +84,18 @@ the configuration and not for the design: rebuilt (the views were not yet
 committed), record (no row yet) and faults (the commands of four faults read
 files that only their bad input makes, so the clean run failed too). The views
 were committed, the faults rewritten to damage the files that their clean
-commands read, and the row recorded by a second run with ``--record``.
+commands read, and the row recorded by a second run with ``--record`` (54 min
+at 4 jobs), which gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL trg_deep (not signed off): 29 passed; failed: slack, electrical; not applicable: frozen, levels, record
+
+with the same two misses, which stand in ``signoff/pending``, and faults at 5
+of 5 (the floorplan fault's first form named a register that does not exist
+and was mended before the last faults run). IR drop is 0.08%, and the block
+has 36,992 placed cells, against the plan's estimate of about 33,000 and the
+ceiling of 66,000.
 
 The setup miss is a configuration path. The bridge's address register drives
 a decode that reaches the term select clock gates of all lanes through a
@@ -178,7 +189,17 @@ The GDS files were not compared, since their headers carry the date of writing.
 Next
 ----
 
-The three misses are closure work: the read data registers placed beside
-their macro after global placement, the clock branch of rings 1 and 5, and the
-address decode to the lanes' clock gates, each to be judged at placement or
-global route before a second pass.
+The three misses are closure work, each to be judged at placement or global
+route before a second pass. Two probes on run 14's databases point the way:
+
+- Moving each read data register onto its ``A_DOUT`` pin after global
+  placement and legalizing (a probe on ``3_3_place_gp.odb``, not a flow run)
+  brings the ``A_DOUT`` nets to 19 um on average and 42 um at most, against 99
+  and 251 um in run 14.
+- The macro clocks of rings 1 and 5 both come through ``clk_smp_floor_54``,
+  a ``sg13g2_buf_4`` that the tree's balancing step left driving four loads
+  and 316 fF at a 0.51 ns slew (0.44 ns, then 0.37 to 0.46 ns in the buffer
+  behind it). A stronger or split driver there is the first thing to try.
+- The address decode to the lanes' term select gates needs its two weak
+  drivers repaired on the extracted timing, or more setup margin in the
+  repair after the tree.

@@ -54,7 +54,7 @@ off, and its misses stand in `signoff/pending`.
 | freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | met | met | met | signoff slack |
 | hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | 0.78% | 0.78% (no cell changed) | 0.63% (571 sg13g2_buf_2) | scripts/hold_buffers.tcl |
 | banned cells | none after the kit update | 0 | 0 | 0 | 0 | 0 | 0 | scripts/count_banned.tcl |
-| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | IRDROP | signoff ir |
+| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | 0.08% | signoff ir |
 | throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | 16 | 16 | 16 | testbench, workload run |
 | changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | added 980, removed 0, resized 0, moved 0 of 35,280 against `trg_eco2` (2.78%) | none of 36,260 against `trg_eco3`; Metal1 to Metal4 and Via1 to Via3 differ | new base layers | eco/count_changes.tcl, mask list |
 | `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | as `trg_eco2` | as `trg_eco2`, active high or low by `INVERT` | as `trg_eco4` | testbench |
@@ -70,8 +70,8 @@ The metal-only change costs 1.7 mm of wire (2,341,460 um, +0.07%) and no measura
 74.745 mW in sign-off's power check); its masks differ from `trg_eco3`'s on Metal1 to Metal4 and Via1 to Via3 by
 945 um2 in all (run 12).
 
-`trg_deep` (run 14) has 820,490 um2 of standard cells (28,891 cells at synthesis, 808 of them spare cells with
-their ties added by the flow) beside 1,121,464 um2 of macros, in a die of 2399.04 x 1515.78 um (3.636 mm2), 52.0%
+`trg_deep` (run 14) has 36,992 placed standard cells and 820,490 um2 of them (28,891 cells at synthesis, and 808
+spare cells with their ties added by the flow) beside 1,121,464 um2 of macros, in a die of 2399.04 x 1515.78 um (3.636 mm2), 52.0%
 utilization at the floorplan, with 2,371,100 um of wire. Its power on the workload is 77.41 mW against `trg_eco4`'s
 74.75 mW in sign-off's power check; the workload is the same test, and its activity window of 45.5 us against
 24.1 us covers the longer drain of 4,096 beats.
