@@ -38,7 +38,7 @@ run 06 (`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24), the pulse
 (`runs/r10_spare_cells.rst`, scripts of commit 791aca2) and the metal-only column from run 12
 (`runs/r12_metal_only_change.rst`, scripts of commit 5a112a9), each read by its full sign-off run and the own checks
 on sign-off's extraction. The ECO levels are extracted with the updated rules. The derivative's column comes from
-its first pass, run 14 (`runs/r14_deep_first_pass.rst`), read the same way with the updated rules; it is not signed
+its first pass, run 14 (`runs/r14_deep_first_pass.rst`, scripts of commit 5508d8c), read the same way with the updated rules; it is not signed
 off, and its misses stand in `signoff/pending`.
 
 | target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | `trg_eco3` (run 10) | `trg_eco4` (run 12) | `trg_deep` (run 14, first pass) | source |
