@@ -91,8 +91,9 @@ not applicable), and release 1.0 is commit ec5ea24 (`runs/r07_release_1_0.rst`).
 
 `trg_deep` has had its first full pass (run 14, `runs/r14_deep_first_pass.rst`): the flow from its own synthesis
 to GDS with the spare cells, the margin stage after routing and the views, `signoff run signoff/trg_deep.toml` of
-every check, and every own check on the database. Sign-off passed every check but slack, electrical, record and
-faults (the last two were configuration items of the first run, mended since; see the run record). Three
+every check, and every own check on the database. In the first run sign-off failed slack, electrical, rebuilt,
+record and faults; the last three were configuration items, mended before the second run with `--record`, which
+passed 29 checks and failed only slack and electrical (see the run record). Three
 misses stand in `signoff/pending` with their figures: setup -0.033 ns at one lane clock gate, nine `A_DOUT` pins
 over the macro's 64 fF, and clk_smp skew of 0.712 ns at the slow corner against 0.6 ns. The plan's own clock
 targets (2.5 ns insertion, 0.55 ns skew) and its 0.2 ns of setup slack for later changes are not met yet.
