@@ -241,9 +241,27 @@ check-floorplan: eco-kit
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SIGNOFF_CORES = 4
 SIGNOFF_LEVELS = trg trg_eco trg_eco2 trg_eco3 trg_eco4 trg_deep
+# The released levels build one after the other, since each starts from the one before, and the derivative
+# builds beside them from its own synthesis. The kits and the derivative's sources are made first, so that the
+# two builds share nothing that either writes.
+# Under make -n, a recipe line that names $(MAKE) still runs, and several stage recipes below run commands on
+# such lines. A dry run of signoff therefore only lists the targets that it would make, and runs nothing.
+ifneq (,$(findstring n,$(firstword -$(MAKEFLAGS))))
+signoff:
+	@echo "make -n signoff: dry run, nothing is built or checked. make signoff would remove $(FLOW_WORK) and the"
+	@echo "level folders, make eco-kit deep-kit deep-src, then signoff-build-released and signoff-build-deep side by"
+	@echo "side, then signoff-runs ($(SIGNOFF_LEVELS)) and signoff-checks."
+else
 signoff:
 	rm -rf $(FLOW_WORK) build/eco build/eco2 build/eco3 build/eco4 build/deep build/views build/checks build/checks_eco \
 		build/checks_eco2 build/checks_eco3 build/checks_eco4 build/checks_deep
+	$(MAKE) eco-kit deep-kit deep-src
+	$(MAKE) -j2 signoff-build-released signoff-build-deep
+	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) signoff-checks || status=1; exit $$status
+endif
+
+.PHONY: signoff-build-released signoff-build-deep signoff-runs signoff-checks
+signoff-build-released:
 	$(MAKE) final
 	$(MAKE) views-trg
 	$(MAKE) eco
@@ -254,15 +272,24 @@ signoff:
 	$(MAKE) views-trg_eco3
 	$(MAKE) eco4
 	$(MAKE) views-trg_eco4
+
+signoff-build-deep:
 	$(MAKE) deep-final
 	$(MAKE) views-trg_deep
-	status=0; pids=; \
+
+signoff-runs:
+	@status=0; pids=; \
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$$level \
 			>build/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do tail -1 build/signoff_$$level.log; done; \
+	exit $$status
+
+# every own check runs, and the target fails if any failed
+signoff-checks:
+	status=0; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_PARASITICS=build/signoff/trg_eco/parasitics \
 		CHECK_DIR=build/checks_eco || status=1; \
@@ -288,6 +315,7 @@ signoff:
 	$(MAKE) deep-checks || status=1; \
 	$(MAKE) deep-read-paths || status=1; \
 	$(MAKE) deep-read-check || status=1; \
+	$(MAKE) deep-trunk-widths || status=1; \
 	exit $$status
 
 clean:

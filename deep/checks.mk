@@ -54,12 +54,17 @@ deep-check-xprop: deep-src
 deep-check-xprop-netlist:
 	@TRG_SRAM=$(DEEP_CHECK_SRAM) $(MAKE) --no-print-directory check-xprop-netlist $(DEEP_ON_DATABASE)
 
+# The read data registers stand beside their A_DOUT pins (deep/read_data.tcl): two rows outside the 10 um
+# keep-out put them up to about 20 um from the pin, and legalization moves some further.
+DEEP_READ_DATA_MAX_UM = 60
+
 # The floorplan check reads the derivative's flow settings. Its log stays with the other checks, out of the
 # flow's own log folder.
 deep-check-floorplan: eco-kit deep-kit
 	@mkdir -p $(DEEP_CHECK_DIR)
 	@$(DEEP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(abspath $(DEEP_CHECK_ODB)) \
 		BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt LOG_DIR=$(abspath $(DEEP_CHECK_DIR)) CORNER_STRIPS_FREE=1 \
+		READ_DATA_MAX_UM=$(DEEP_READ_DATA_MAX_UM) \
 		RUN_LOG_NAME_STEM=floorplan_run >$(DEEP_CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
 	grep -E '^[^ ].{27} (PASS|FAIL|INFO)  |^check_floorplan' $(DEEP_CHECK_DIR)/floorplan.log; exit $$status
 

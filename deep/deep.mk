@@ -38,9 +38,9 @@ DEEP_SRAM_LIBERTY = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m5
 
 DEEP_SYNTH_INPUTS = $(DEEP_FILES) $(DEEP_DESIGN) deep/config.mk flow/config.mk flow/synth_units.tcl \
 	deep/flow_func.sdc constraints/trg_func.sdc constraints/trg_deep_func.sdc $(wildcard $(DEEP_KIT)/*.lib) \
-	$(ECO_KIT)/dont_use.txt $(ECO_KIT)/setRC.tcl
+	$(ECO_KIT)/dont_use.txt deep/layer_rc.tcl
 DEEP_FLOORPLAN_INPUTS = deep/config.mk deep/macros.tcl $(FLOORPLAN_INPUTS)
-DEEP_GLOBAL_PLACE_INPUTS = deep/config.mk deep/place_skip_io_post.tcl deep/spares.tcl deep/place_pre.tcl \
+DEEP_GLOBAL_PLACE_INPUTS = deep/config.mk deep/place_skip_io_post.tcl deep/read_data.tcl deep/spares.tcl deep/place_pre.tcl \
 	deep/place_post.tcl $(GLOBAL_PLACE_INPUTS) \
 	deep/flow_func.sdc constraints/trg_deep_func.sdc
 DEEP_PLACE_INPUTS = deep/config.mk $(PLACE_INPUTS)
@@ -150,3 +150,51 @@ deep-read-check: deep-src
 	done <$(DEEP_READ_CHECK_DIR)/runs.txt; exit $$status
 include deep/margins.mk
 include deep/checks.mk
+
+# gap between the flow's estimate and sign-off's extraction
+# The three modes of deep/estimate_gap.tcl on the clock tree's database (placement estimate), the global route's
+# (estimate after a new global route) and the final one with sign-off's extraction, then the tables. GAP_ALL=1
+# adds every routed net to the extracted table, and make deep-layer-rc fits the layer RC to it.
+DEEP_GAP_DIR ?= $(DEEP_DIR)/gap
+DEEP_GAP_SPEF ?= build/signoff/trg_deep/parasitics/slow_1p08V_125C.spef
+DEEP_GAP_ENV = GAP_OUT=$(abspath $(DEEP_GAP_DIR)) SRAM_LIBERTY=$(abspath $(DEEP_KIT))/$(DEEP_SRAM) \
+	GAP_SDC="$(abspath constraints/trg_func.sdc) $(abspath constraints/trg_deep_func.sdc)" \
+	LAYER_PARASITICS_FILE=$(abspath deep/layer_rc.tcl) TRG_FLOW=$(abspath flow) MIN_ROUTING_LAYER=Metal2 \
+	MAX_ROUTING_LAYER=Metal5
+DEEP_GAP_OPENROAD = timeout 3600 openroad -exit -no_init -threads 4 $(abspath deep/estimate_gap.tcl)
+
+.PHONY: deep-estimate-gap deep-layer-rc
+deep-estimate-gap: deep-kit
+	@rm -rf $(DEEP_GAP_DIR) && mkdir -p $(DEEP_GAP_DIR)
+	@cd $(DEEP_GAP_DIR) && $(DEEP_GAP_ENV) GAP_MODE=extracted GAP_ODB=$(abspath $(DEEP_FINAL_RESULTS)/6_final.odb) \
+		GAP_SPEF=$(abspath $(DEEP_GAP_SPEF)) GAP_ALL=$(GAP_ALL) $(DEEP_GAP_OPENROAD) >extracted.log 2>&1 || \
+		{ tail -n 5 extracted.log; exit 1; }
+	@cd $(DEEP_GAP_DIR) && { $(DEEP_GAP_ENV) GAP_MODE=placement GAP_ODB=$(abspath $(DEEP_RESULTS)/4_cts.odb) \
+		$(DEEP_GAP_OPENROAD) >placement.log 2>&1 & \
+		$(DEEP_GAP_ENV) GAP_MODE=route GAP_ODB=$(abspath $(DEEP_RESULTS)/5_1_grt.odb) \
+		$(DEEP_GAP_OPENROAD) >route.log 2>&1; status=$$?; wait $$! || status=1; \
+		test $$status -eq 0 || { tail -n 5 placement.log route.log; exit 1; }; }
+	@python3 deep/estimate_gap.py $(DEEP_GAP_DIR) deep/layer_rc.tcl | tee $(DEEP_GAP_DIR)/tables.txt
+
+deep-layer-rc:
+	@test -s $(DEEP_GAP_DIR)/nets_extracted.tsv || { echo "deep-layer-rc: run make deep-estimate-gap GAP_ALL=1 first"; exit 1; }
+	python3 deep/estimate_gap.py --layer-rc $(DEEP_GAP_DIR) $(ECO_KIT)/setRC.tcl deep/layer_rc.tcl
+
+# the two control mutants of the read path that survive sign-off's draw, each on a copy of the derivative's
+# sources, against the ring read check: read_done stuck at 1 must fail it, and read_load without reset is the
+# equivalent mutant that the specification's verification section argues for, so every run passes
+DEEP_MUTANT_DIR = $(DEEP_DIR)/read_mutants
+.PHONY: deep-read-mutants
+deep-read-mutants: deep-src
+	@status=0; for mutant in deep_read_done_stuck:fail deep_read_load_no_reset:pass; do \
+		name=$${mutant%%:*}; expect=$${mutant##*:}; copy=$(DEEP_MUTANT_DIR)/$$name; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r $(DEEP_SRC) $$copy/src && \
+		patch -d $$copy/src -p1 -s --no-backup-if-mismatch <tests/faults/$$name.patch || exit 1; \
+		$(MAKE) --no-print-directory deep-read-check DEEP_CHECK_SRC=$$copy/src DEEP_READ_CHECK_DIR=$$copy/check \
+			>$$copy/check.log 2>&1; result=$$?; \
+		if [ $$expect = fail ] && [ $$result -ne 0 ] && grep -q 'FAIL' $$copy/check.log; then \
+			echo "read mutant $$name: killed, $$(grep -c 'ring read check: FAIL' $$copy/check.log) of 12 runs fail"; \
+		elif [ $$expect = pass ] && [ $$result -eq 0 ]; then \
+			echo "read mutant $$name: alive in all 12 runs, as argued"; \
+		else echo "read mutant $$name: FAIL expected $$expect"; tail -n 5 $$copy/check.log; status=1; fi; \
+	done; exit $$status

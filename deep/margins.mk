@@ -19,7 +19,7 @@ DEEP_HOLD_MARGIN = 0.010
 DEEP_FINAL_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DEEP_CONFIG) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(DEEP_FINAL_VARIANT) VERILOG_FILES="$(abspath $(DEEP_FILES))" \
 	NUM_CORES=$(DEEP_FINAL_THREADS) RCX_RULES=$(abspath $(ECO_RULES)) \
-	LAYER_PARASITICS_FILE=$(abspath $(ECO_KIT)/setRC.tcl) ECO_RULES=$(abspath $(ECO_RULES)) \
+	LAYER_PARASITICS_FILE=$(abspath deep/layer_rc.tcl) ECO_RULES=$(abspath $(ECO_RULES)) \
 	ECO_DONT_USE=$(abspath $(ECO_KIT)/dont_use.txt)
 DEEP_FINAL_OPENROAD = timeout 3600 openroad -exit -no_init -threads $(DEEP_FINAL_THREADS)
 DEEP_FINAL_SETTINGS = $(DEEP_FINAL_VARIANT) $(DEEP_SRAM) $(DEEP_SLEW_FRACTION) $(DEEP_HOLD_MARGIN) \
@@ -40,7 +40,7 @@ endef
 DEEP_MARGINS_INPUTS = eco/eco2_margins.tcl scripts/extract.tcl $(ECO_RULES) $(ECO_KIT)/dont_use.txt \
 	$(DEEP_FUNC_SDC) constraints/trg_func.sdc constraints/trg_deep_func.sdc $(DEEP_SHIFT_SDC) \
 	$(DEEP_KIT)/$(DEEP_SRAM)_slow_1p08V_125C.lib $(DEEP_KIT)/$(DEEP_SRAM)_fast_1p32V_m55C.lib
-DEEP_FINISH_INPUTS = eco/eco2_route.tcl eco/eco_finish.tcl $(ECO_KIT)/setRC.tcl $(DEEP_CONFIG) flow/config.mk \
+DEEP_FINISH_INPUTS = eco/eco2_route.tcl eco/eco_finish.tcl deep/unannotated.tcl deep/layer_rc.tcl $(DEEP_CONFIG) flow/config.mk \
 	flow/route.mk flow/route_layers.tcl
 
 .PHONY: deep-margins deep-final
@@ -71,9 +71,15 @@ deep-final: deep-margins
 	$(call deep_final_stage,final,margins,$(DEEP_FINISH_INPUTS),6_final.gds, \
 		rm -f $(DEEP_FINAL_RESULTS)/5_eco_route.odb $(DEEP_FINAL_RESULTS)/6_1_fill.odb \
 			$(DEEP_FINAL_RESULTS)/6_final.odb $(DEEP_FINAL_RESULTS)/6_final.gds && \
+		{ ODB_FILE=$(DEEP_RESULTS)/5_2_route.odb SPEF_FILE=$(DEEP_FINAL_REPORTS)/parasitics/slow_1p08V_125C.spef \
+			LIBERTY_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(DEEP_KIT)/$(DEEP_SRAM)_slow_1p08V_125C.lib" \
+			OUT_FILE=$(DEEP_FINAL_REPORTS)/reroute.txt $(DEEP_FINAL_OPENROAD) deep/unannotated.tcl \
+			>$(DEEP_FINAL_REPORTS)/unannotated.log 2>&1 || { tail -n 5 $(DEEP_FINAL_REPORTS)/unannotated.log; exit 1; }; } && \
+		grep -h '^unannotated' $(DEEP_FINAL_REPORTS)/unannotated.log && \
 		$(DEEP_FINAL_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=6_0_route \
 			ECO_START=$(abspath $(DEEP_RESULTS)/5_2_route.odb) \
-			ECO_IN_ODB=$(abspath $(DEEP_FINAL_RESULTS)/5_deep_margins.odb) ECO_ALLOW_UNCHANGED=1 \
+			ECO_IN_ODB=$(abspath $(DEEP_FINAL_RESULTS)/5_deep_margins.odb) ECO_ALLOW_UNCHANGED=1 ECO_KEEP_RULES=1 \
+			ECO_REROUTE_FILE=$(abspath $(DEEP_FINAL_REPORTS)/reroute.txt) \
 			>$(DEEP_FINAL_REPORTS)/route.log 2>&1 && \
 		$(DEEP_FINAL_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_finish \
 			>$(DEEP_FINAL_REPORTS)/finish.log 2>&1 && \
@@ -86,3 +92,27 @@ deep-final: deep-margins
 		grep -h '^eco' $(DEEP_FINAL_REPORTS)/route.log $(DEEP_FINAL_REPORTS)/finish.log 2>/dev/null; \
 		test $$status -eq 0 || { tail -n 20 $(DEEP_FINAL_REPORTS)/route.log $(DEEP_FINAL_REPORTS)/finish.log \
 			$(DEEP_FINAL_REPORTS)/final.log 2>/dev/null; exit 1; })
+
+# clock trunk widths before and after the margin stage's route
+# No trunk segment may lose the rule's width in the margin stage: the final layout may have no more segments at
+# default width than the routed database. The routed database is written as DEF for the count, which reads TAPER
+# as the layer's default width.
+.PHONY: deep-trunk-widths
+deep-trunk-widths:
+	@mkdir -p $(DEEP_FINAL_REPORTS)
+	@echo 'read_db $(DEEP_RESULTS)/5_2_route.odb; write_def $(DEEP_FINAL_REPORTS)/5_2_route.def' | \
+		timeout 600 openroad -exit -no_init >$(DEEP_FINAL_REPORTS)/trunk_def.log 2>&1 && \
+		test -s $(DEEP_FINAL_REPORTS)/5_2_route.def || { tail -n 5 $(DEEP_FINAL_REPORTS)/trunk_def.log; \
+		echo "trunk widths: FAIL no DEF of $(DEEP_RESULTS)/5_2_route.odb"; exit 1; }
+	@python3 scripts/trunk_widths.py $(DEEP_FINAL_REPORTS)/5_2_route.def >$(DEEP_FINAL_REPORTS)/trunk_route.txt && \
+		python3 scripts/trunk_widths.py $(DEEP_FINAL_RESULTS)/6_final.def >$(DEEP_FINAL_REPORTS)/trunk_final.txt || \
+		{ cat $(DEEP_FINAL_REPORTS)/trunk_route.txt $(DEEP_FINAL_REPORTS)/trunk_final.txt; exit 1; }
+	@before=$$(tail -n 1 $(DEEP_FINAL_REPORTS)/trunk_route.txt); after=$$(tail -n 1 $(DEEP_FINAL_REPORTS)/trunk_final.txt); \
+	echo "trunk widths, routed: $${before#trunk widths total: }"; echo "trunk widths, final:  $${after#trunk widths total: }"; \
+	narrow_before=$$(echo "$$before" | sed -n 's/.*width, \([0-9]*\) at default width$$/\1/p'); \
+	narrow_after=$$(echo "$$after" | sed -n 's/.*width, \([0-9]*\) at default width$$/\1/p'); \
+	test -n "$$narrow_before" && test -n "$$narrow_after" || { echo "trunk widths: FAIL unparsed total"; exit 1; }; \
+	test $$narrow_after -le $$narrow_before || { \
+		echo "trunk widths: FAIL $$narrow_after segments at default width after the margin stage, $$narrow_before before"; \
+		exit 1; }; \
+	echo "trunk widths: PASS no segment lost the rule's width ($$narrow_before at default width before, $$narrow_after after)"

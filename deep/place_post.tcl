@@ -1,6 +1,7 @@
-# spares free again for legalization
+# spares and read data registers free again for legalization
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {[$inst getPlacementStatus] eq "FIRM" && ([string match spare_* [$inst getName]]
+            || [odb::dbBoolProperty_find $inst trg_read_data] ne "NULL")} {
         $inst setPlacementStatus PLACED
     }
 }

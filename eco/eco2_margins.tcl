@@ -178,8 +178,10 @@ proc measure {} {
         if {[dict get $::watched $pin] eq "slew"} {
           dict set figures $mode $corner pins $pin [lindex [dict get $table $pin] 1]
         } else {
+          # A hold endpoint of one mode may have no path in the other (a reset pin under the other mode's case
+          # analysis).
           set path [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $pin]] 0]
-          dict set figures $mode $corner pins $pin [get_property $path slack]
+          dict set figures $mode $corner pins $pin [expr {$path eq "" ? "none" : [get_property $path slack]}]
         }
       }
     }
@@ -337,21 +339,18 @@ puts [format $row "buffers added" 0 [llength $added]]
 # each edited pin: slew in ns, or hold slack in ns
 dict for {pin kind} $watched {
   foreach mode {func shift} {
-    set values [lmap corner {slow fast} {format %s\ %.4f $corner [dict get $figures $mode $corner pins $pin]}]
+    set values [lmap corner {slow fast} {
+      set value [dict get $figures $mode $corner pins $pin]
+      expr {[string is double -strict $value] ? [format "%s %.4f" $corner $value] : "$corner no path"}
+    }]
     puts "$label margins after $kind: $pin, $mode, [join $values {, }]"
   }
 }
 
-# A setup miss that the edits made is an error. One that the start database already had, and that the edits did
-# not deepen, is left to the caller's timing closure.
 foreach mode {func shift} {
   foreach corner {slow fast} {
-    set after [lindex [dict get $figures $mode $corner setup] 0]
-    set start [lindex [dict get $before $mode $corner setup] 0]
-    if {$after < 0 && $after < $start - 0.0005} {
+    if {[lindex [dict get $figures $mode $corner setup] 0] < 0} {
       utl::error FLW 931 "setup misses in $mode at $corner after the edits"
-    } elseif {$after < 0} {
-      puts [format "$label margins setup miss of the start database kept: %+.4f ns in %s at %s" $after $mode $corner]
     }
   }
 }

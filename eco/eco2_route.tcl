@@ -69,6 +69,22 @@ dict for {name net} $reroute {
     utl::error FLW 943 "$name carries a non-default rule and was changed"
   }
 }
+# ECO_REROUTE_FILE (the derivative) names nets to route again although they did not change: nets whose
+# extraction leaves a load pin out.
+if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
+  set channel [open $::env(ECO_REROUTE_FILE)]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 945 "$name, named in $::env(ECO_REROUTE_FILE), is no net"
+    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+      utl::error FLW 946 "$name carries a non-default rule and cannot be routed again"
+    }
+    dict set reroute $name $net
+  }
+  close $channel
+}
 if {[dict size $reroute] == 0 && ![env_var_equals ECO_ALLOW_UNCHANGED 1]} {
   utl::error FLW 944 "no net differs from $::env(ECO_START)"
 }
@@ -93,9 +109,13 @@ dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # A spare cell carries dont_touch, which refuses the reconnection, so it is lifted for that moment.
   set iterm [lindex [$net getITerms] 0]
+  set held [[$iterm getInst] isDoNotTouch]
+  [$iterm getInst] setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  [$iterm getInst] setDoNotTouch $held
 }
 puts "eco2 route: [dict size $reroute] nets to route, listed in $::env(REPORTS_DIR)/eco2_rerouted.txt"
 global_route -end_incremental
@@ -103,9 +123,11 @@ global_route -end_incremental
 # routing, as in the kit-update ECO
 # The clock trunk's nets lose their non-default rule while the router runs, because a router started on a routed
 # database reads their wide, widely spaced wires as breaking that rule and rips them up.
+# With ECO_KEEP_RULES (the derivative), they keep it: a net routed without its rule is written back without it,
+# and every trunk segment then reads TAPER, at the layer's default width (38 of 40 segments in trg_eco).
 set rule_nets {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL" && ![env_var_equals ECO_KEEP_RULES 1]} {
     lappend rule_nets [list $net [$net getNonDefaultRule]]
     $net setNonDefaultRule NULL
   }

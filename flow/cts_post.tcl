@@ -268,6 +268,12 @@ proc clock_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
+# With TRG_SRAM_CLOCK_LEAF (the derivative), the first buffer of each chain is that cell: the macro's own leaf
+# driver, at its clock pin. The net that it hangs on may then feed no other macro, so that no driver serves
+# macros of two rows or two columns.
+set leaf_master [expr {[info exists ::env(TRG_SRAM_CLOCK_LEAF)] ? \
+    [[ord::get_db] findMaster $::env(TRG_SRAM_CLOCK_LEAF)] : $buffer_master}]
+set source_of_macro [dict create]
 set register_pins [all_registers -clock clk_smp -clock_pins]
 foreach pin $::sram_clock_pins {
     set macro [$pin getInst]
@@ -282,6 +288,18 @@ foreach pin $::sram_clock_pins {
     }
     if {[load_count $net] >= 8} {
         utl::error FLW 152 "no room on the clock tree for [$macro getName]/A_CLK"
+    }
+    if {[info exists ::env(TRG_SRAM_CLOCK_LEAF)]} {
+        if {[dict exists $source_of_macro [$net getName]]} {
+            utl::error FLW 155 "[$macro getName] and [dict get $source_of_macro [$net getName]] on one clock net"
+        }
+        dict set source_of_macro [$net getName] [$macro getName]
+        set source [[clock_driver $net] getInst]
+        set source_box [$source getBBox]
+        set pin_box [$pin getBBox]
+        puts [format "clock tree: %s/A_CLK hangs on %s, whose driver %s stands %.1f um from the pin" \
+            [$macro getName] [$net getName] [$source getName] [expr {double(abs([$source_box xMin] - [$pin_box xMin]) \
+            + abs([$source_box yMin] - [$pin_box yMin])) / $dbu}]]
     }
 
     set target Inf
@@ -300,7 +318,7 @@ foreach pin $::sram_clock_pins {
     set stages 0
     while {$stages < 8} {
         set name "[$macro getName]_clock_[incr stages]"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block [expr {$stages == 1 ? $leaf_master : $buffer_master}] $name]
         [$buffer findITerm A] connect $net
         set previous $net
         set net [odb::dbNet_create $block "${name}_net"]

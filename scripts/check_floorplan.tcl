@@ -214,6 +214,58 @@ if {[info exists ::env(CORNER_STRIPS_FREE)] && $::env(CORNER_STRIPS_FREE)} {
     [um [expr {$west_edge - [$core xMin]}]] [join [lrange $in_strips 0 4] {, }]]
 }
 
+# read data registers at their macro
+# Where the floorplan puts each register that an A_DOUT pin feeds beside its pin (READ_DATA_MAX_UM), the
+# distance from pin to register, over any buffers between them, stays under that figure, so that the A_DOUT nets
+# keep within the macro's capacitance limit.
+if {[info exists ::env(READ_DATA_MAX_UM)] && $::env(READ_DATA_MAX_UM) ne ""} {
+  set distances {}
+  set farthest ""
+  set unreached {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set pin_box [$iterm getBBox]
+      set register NULL
+      set nets [list [$iterm getNet]]
+      while {[llength $nets] > 0 && $register eq "NULL"} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set inst [$load getInst]
+          if {[[$inst getMaster] isSequential]} {
+            set register $inst
+            break
+          }
+          if {[through_buffer [[$inst getMaster] getName]]} {
+            lappend nets [[$inst getFirstOutput] getNet]
+          }
+        }
+      }
+      if {$register eq "NULL"} {
+        lappend unreached "[$macro getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      set box [$register getBBox]
+      set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2) \
+        + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]]
+      if {$distances eq {} || $distance > [tcl::mathfunc::max {*}$distances]} {
+        set farthest [$register getName]
+      }
+      lappend distances $distance
+    }
+  }
+  if {[llength $distances] == 0} {
+    result "read data at pins" 0 "no register behind any A_DOUT pin"
+  } else {
+    set worst [tcl::mathfunc::max {*}$distances]
+    result "read data at pins" [expr {[llength $unreached] == 0 && $worst <= $::env(READ_DATA_MAX_UM)}] \
+      [format "%d registers, largest distance %.1f um (%s), mean %.1f um, limit %s um, %d pins without register %s" \
+      [llength $distances] $worst $farthest [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] \
+      $::env(READ_DATA_MAX_UM) [llength $unreached] [join [lrange $unreached 0 2] {, }]]
+  }
+}
+
 # pin edges
 set sides {
   west {smp_* ext_trig}

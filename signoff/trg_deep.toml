@@ -124,3 +124,11 @@ build = "DAMAGE=register_in_strip ODB_FILE=build/flow/results/ihp-sg13g2/trg/dee
 command = "make deep-check-floorplan"
 says = "corner strips                FAIL"
 needs = ["build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb", "build/flow/results/ihp-sg13g2/trg/deep_final/6_final.sdc", "build/flow/results/ihp-sg13g2/trg/deep/2_floorplan.odb"]
+
+
+[[fault]]
+name = "floorplan_read_data_far"
+build = "DAMAGE=read_data_far ODB_FILE=build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb openroad -exit -no_init -threads 1 tests/faults/floorplan.tcl"
+command = "make deep-check-floorplan"
+says = "read data at pins            FAIL"
+needs = ["build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb", "build/flow/results/ihp-sg13g2/trg/deep_final/6_final.sdc", "build/flow/results/ihp-sg13g2/trg/deep/2_floorplan.odb"]

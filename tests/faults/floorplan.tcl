@@ -53,6 +53,21 @@ switch $::env(DAMAGE) {
     }
     $register setLocation [expr {[$core xMin] + 20000}] [expr {[$core yMax] - 100000}]
   }
+  read_data_far {
+    # the register behind one A_DOUT pin of the first macro, found by query, moves 200 um away from its pin
+    set macro [$block findInst {g_ring\[0\].u_ring.u_sram.u_macro}]
+    set register NULL
+    foreach load [[[$macro findITerm {A_DOUT[5]}] getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        set register [$load getInst]
+      }
+    }
+    if {$register eq "NULL"} {
+      error "no register on A_DOUT\[5\] of [$macro getName]"
+    }
+    lassign [$register getLocation] x y
+    $register setLocation [expr {$x + 200000}] $y
+  }
   default {
     error "unknown damage $::env(DAMAGE)"
   }
