@@ -91,3 +91,17 @@ views-trg_deep: VIEWS_SRAM_LIB = $(DEEP_CHECK_LIBERTY)
 views-trg_deep: VIEWS_FUNC_SDC = $(DEEP_CHECK_FUNC_SDC)
 views-trg_deep: eco-kit deep-kit
 	$(call views_level,trg_deep)
+
+# every port arc of the committed views against flat timing of the database, as for the released levels
+.PHONY: check-views-trg_deep
+check-views-trg_deep: VIEWS_SRAM_LIB = $(DEEP_CHECK_LIBERTY)
+check-views-trg_deep: VIEWS_FUNC_SDC = $(DEEP_CHECK_FUNC_SDC)
+check-views-trg_deep: eco-kit deep-kit
+	$(call views_check,trg_deep)
+
+# The committed views change only by this target, as for the released levels.
+.PHONY: update-views-trg_deep
+update-views-trg_deep:
+	@test -f $(VIEWS_DIR)/trg_deep/trg_top.lef || { echo "$@: run make views-trg_deep first"; exit 1; }
+	@mkdir -p views/trg_deep
+	cp $(foreach name,trg_top.lef $(VIEWS_LIBERTY),$(VIEWS_DIR)/trg_deep/$(name)) views/trg_deep/

@@ -35,6 +35,10 @@ export RCX_RULES = $(TRG_ROOT)/build/eco/kit/rcx/IHP_rcx_patterns.rules
 # 0.2 ns and 0.1 ns for the spread of the remaining gap.
 export SLEW_MARGIN = 50
 export SETUP_SLACK_MARGIN = 0.3
+# Parallel runs on Metal5 extract at up to 0.33 fF/um, so no wire stays unbuffered over 500 um
+# (deep/resize_post.tcl, after the placement's repair).
+export TRG_MAX_WIRE_UM = 500
+export POST_RESIZE_TCL = $(TRG_DEEP)/resize_post.tcl
 
 # floorplan
 # The outline is sized from the first synthesis at 52% utilization and about 1.6:1, on the site and row grid.

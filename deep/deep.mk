@@ -43,7 +43,7 @@ DEEP_FLOORPLAN_INPUTS = deep/config.mk deep/macros.tcl $(FLOORPLAN_INPUTS)
 DEEP_GLOBAL_PLACE_INPUTS = deep/config.mk deep/place_skip_io_post.tcl deep/read_data.tcl deep/spares.tcl deep/place_pre.tcl \
 	deep/place_post.tcl $(GLOBAL_PLACE_INPUTS) \
 	deep/flow_func.sdc constraints/trg_deep_func.sdc
-DEEP_PLACE_INPUTS = deep/config.mk $(PLACE_INPUTS)
+DEEP_PLACE_INPUTS = deep/config.mk deep/resize_post.tcl $(PLACE_INPUTS)
 DEEP_CTS_INPUTS = deep/config.mk $(CTS_INPUTS) constraints/trg_deep_func.sdc
 DEEP_GRT_INPUTS = deep/config.mk $(GRT_INPUTS)
 DEEP_ROUTE_INPUTS = deep/config.mk $(ROUTE_INPUTS)

@@ -140,8 +140,11 @@ def main():
     extracted = {net: entry for net, entry in nets["extracted"].items() if entry[0] != "other"}
     for mode in ("placement", "route"):
         missing = set(extracted) - set(nets[mode])
-        if missing:
+        if len(missing) > 0.02 * len(extracted):
             fail(f"{len(missing)} nets of the extraction missing in the {mode} estimate, e.g. {sorted(missing)[0]}")
+        if missing:
+            print(f"{len(missing)} nets made after the {mode} database left out: {', '.join(sorted(missing))}")
+        extracted = {net: entry for net, entry in extracted.items() if net not in missing}
 
     print("Wire capacitance by net class, fF (sum over the class; ratio = extracted / estimate)")
     print(f"{'class':<12} {'nets':>5} {'routed um':>10} {'placement':>10} {'route':>10} {'extracted':>10} "

@@ -121,8 +121,14 @@ if {[info exists ::env(GAP_ALL)] && $::env(GAP_ALL) eq "1"} {
 # capacitance of each net, and routed length by layer where the database is routed
 set out [open $::env(GAP_OUT)/nets_$mode.tsv w]
 puts $out "class\tnet\twire_ff\tpin_ff\tlayers\tres_ohm"
+set absent 0
 dict for {name class} $classes {
   set db_net [$block findNet $name]
+  # Nets that a later stage made (the margin stage's buffers) are absent from the estimate's database.
+  if {$db_net eq "NULL" && $mode ne "extracted"} {
+    incr absent
+    continue
+  }
   set sta_net [get_nets -quiet [string map {\\ {} [ {\[} ] {\]}} $name]]
   if {$sta_net eq ""} { set sta_net [get_nets -quiet $name] }
   if {$sta_net eq "" || $db_net eq "NULL"} { fail "net $name not found" }
@@ -183,4 +189,4 @@ while {[gets $list line] >= 0} {
 }
 close $list
 close $out
-puts "estimate gap $mode: [dict size $classes] nets written to $::env(GAP_OUT)"
+puts "estimate gap $mode: [expr {[dict size $classes] - $absent}] nets written to $::env(GAP_OUT), $absent absent here"

@@ -269,8 +269,9 @@ proc clock_arrival {pin} {
 }
 
 # With TRG_SRAM_CLOCK_LEAF (the derivative), the first buffer of each chain is that cell: the macro's own leaf
-# driver, at its clock pin. The net that it hangs on may then feed no other macro, so that no driver serves
-# macros of two rows or two columns.
+# driver, at its clock pin. The net that it hangs on may then feed no other macro (a shared branch is copied),
+# so that no driver serves macros of two rows or two columns, and the chain brings the macro up to at least the
+# floor of the register tree.
 set leaf_master [expr {[info exists ::env(TRG_SRAM_CLOCK_LEAF)] ? \
     [[ord::get_db] findMaster $::env(TRG_SRAM_CLOCK_LEAF)] : $buffer_master}]
 set source_of_macro [dict create]
@@ -290,8 +291,30 @@ foreach pin $::sram_clock_pins {
         utl::error FLW 152 "no room on the clock tree for [$macro getName]/A_CLK"
     }
     if {[info exists ::env(TRG_SRAM_CLOCK_LEAF)]} {
+        # A branch that already clocks another macro is copied: the copy, on the same parent and beside this
+        # ring's capture gate, takes the gate (where it hangs on that branch) and the macro.
         if {[dict exists $source_of_macro [$net getName]]} {
-            utl::error FLW 155 "[$macro getName] and [dict get $source_of_macro [$net getName]] on one clock net"
+            set driver [[clock_driver $net] getInst]
+            set parent [[$driver findITerm A] getNet]
+            if {[load_count $parent] >= 8} {
+                utl::error FLW 155 "[$macro getName] and [dict get $source_of_macro [$net getName]] on one clock\
+                    net, and no room above [$driver getName] for a copy"
+            }
+            set copy [odb::dbInst_create $block [$driver getMaster] "[$macro getName]_clock_branch"]
+            set branch [odb::dbNet_create $block "[$macro getName]_clock_branch_net"]
+            $branch setSigType CLOCK
+            [$copy findITerm A] connect $parent
+            [$copy findITerm X] connect $branch
+            set gate_clock [$gate findITerm CLK]
+            if {[$gate_clock getNet] eq $net} {
+                $gate_clock disconnect
+                $gate_clock connect $branch
+            }
+            $copy setLocation {*}[$gate getLocation]
+            $copy setPlacementStatus PLACED
+            puts "clock tree: [$driver getName] copied for [$macro getName], which shared its branch with\
+                [dict get $source_of_macro [$net getName]]"
+            set net $branch
         }
         dict set source_of_macro [$net getName] [$macro getName]
         set source [[clock_driver $net] getInst]
@@ -310,6 +333,11 @@ foreach pin $::sram_clock_pins {
     }
     if {$target == Inf} {
         utl::error FLW 153 "no read data register found for [$macro getName]"
+    }
+    # The derivative's macros are balanced against the registers around them as well: a macro whose read data
+    # registers lie under the floor of the register tree is brought up to that floor.
+    if {[info exists ::env(TRG_SRAM_CLOCK_LEAF)]} {
+        set target [expr {max($target, $ceiling - $window)}]
     }
     set box [$pin getBBox]
     set x [$box xMin]
