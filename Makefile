@@ -312,6 +312,7 @@ signoff-checks:
 	$(MAKE) mask-list MASK_FROM=$(ECO3_OUT)/6_final.gds MASK_TO=$(ECO4_OUT)/6_final.gds \
 		MASK_REPORT=build/checks_eco4/masks.rpt MASK_ALLOWED="$(ECO4_MASKS)" || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) check-views-trg_deep || status=1; \
 	$(MAKE) deep-checks || status=1; \
 	$(MAKE) deep-read-paths || status=1; \
 	$(MAKE) deep-read-check || status=1; \

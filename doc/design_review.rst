@@ -618,3 +618,75 @@ RTL, functional constraints, floorplan, power-grid and clock scripts, runs
      - own clock check on trg_deep: 2.536 ns and 0.712 ns at the slow
        corner in run 14, over the plan; the skew stands in
        ``signoff/pending``
+
+The first pass of the derivative (run 14) failed three targets, each only on
+sign-off's extraction. Each was traced to its cause and closed in the flow,
+with the RTL as frozen (runs 15 and 16, ``runs/r15_deep_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The flow's layer RC gave Metal5 0.096 fF/um against about 0.17 in
+       sign-off's extraction, so clock branches and long nets on Metal5
+       were estimated at about half their capacitance (macro clock arrivals
+       0.28 to 0.34 ns early at global route).
+     - serious
+     - The derivative's layer RC is fitted to the extraction of every routed
+       net of run 14 (``deep/layer_rc.tcl``), with sign-off's via
+       resistance.
+     - ``make deep-estimate-gap`` tables before and after on run 14's
+       database and on run 16 (run record)
+   * - E2
+     - Setup -0.033 ns from ``u_ahb.cfg_addr[3]`` to a lane's term select
+       clock gate through a nor2_1 and an inv_1 at 157 and 162 fF.
+     - serious
+     - Fitted layer RC, repair to half the slew limit and 0.3 ns of setup
+       margin; no RTL change.
+     - signoff slack on trg_deep (runs 15 and 16)
+   * - E3
+     - Nine ``A_DOUT`` pins over the macro's 64 fF: the two-cycle read left
+       the read data registers without a timing pull.
+     - serious
+     - Read data registers placed at their pins after the first global
+       placement and held through the second (``deep/read_data.tcl``).
+     - signoff electrical (runs 15 and 16); floorplan check item read data
+       at pins; fault floorplan_read_data_far
+   * - E4
+     - clk_smp skew 0.712 ns: the macros of rings 1 and 5 hung on one
+       ``sg13g2_buf_4`` 950 um from ring 1's pin.
+     - serious
+     - Each macro has a leaf driver of its own at its clock pin on its own
+       ring's branch (a shared branch is copied), balanced against the
+       register tree's floor.
+     - own clock check on trg_deep (runs 15 and 16)
+   * - E5
+     - Run 15: two read data registers of ring 1 drove 304 and 311 fF
+       against their 300 fF limit over 930 um of Metal5 beside other long
+       runs, which extract at up to 0.33 fF/um.
+     - serious
+     - Repair after placement splits every wire over 500 um
+       (``deep/resize_post.tcl``).
+     - signoff electrical (run 16)
+   * - e1
+     - The margin stage kept a setup miss of its start database, and its
+       route took the clock trunk's rule off, so every trunk segment came
+       out at default width (38 of 40 in ``trg_eco`` to ``trg_eco4``, 47 of
+       47 in run 14).
+     - minor
+     - The stage stops on any setup miss again; the derivative's route keeps
+       the rule. The released levels stay as built and list the count.
+     - ``make deep-trunk-widths`` (run 16); README weaknesses
+   * - e2
+     - Run 15: the flow's detailed route left one load pin of a spare tie
+       net without a recorded connection, which the final open-net check
+       read as an open.
+     - minor
+     - The margin stage routes such nets again (``deep/unannotated.tcl``).
+     - ``make deep-final`` open-net check (runs 15 and 16)

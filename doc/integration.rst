@@ -979,6 +979,83 @@ with the rest of ``band43``, and the four flops, muxes, both NANDs and the
 other gates of ``gap_east``. Each register of the block still has an unused
 spare flop of its clock and edge within 300 um (worst 281.7 um).
 
+Deep-history derivative (trg_deep)
+----------------------------------
+
+``trg_deep`` (release 1.4) has the function, ports, pin edges, clocks, modes,
+resets, register map and constraints of ``trg_eco4`` on eight
+``RM_IHPSG13_1P_1024x32_c2_bm_bist`` macros, so each channel keeps 1,024
+samples (8.53 us at 120 MHz). It is a base-layer block of its own, not a
+metal change of ``trg_eco3``. Its figures come from run 16, the closure run
+(``runs/r15_deep_closure.rst``), read by sign-off and the project's own
+checks on sign-off's extraction with the updated rules. What differs for the
+chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``trg_eco4``
+     - ``trg_deep``
+   * - outline (die)
+     - 2054.40 x 1300.32 um (2.671 mm\ :sup:`2`)
+     - 2399.04 x 1515.78 um (3.636 mm\ :sup:`2`)
+   * - west edge, Metal3: ``smp_data``, ``smp_ovr``
+     - y 255.36 to 1045.38 um
+     - y 406.98 to 1109.22 um
+   * - west edge: ``ext_trig``, ``smp_valid``
+     - y 648.48, 652.26 um
+     - y 756.42, 759.78 um
+   * - east edge, Metal3: ``trig_out``, ``rd_data``, ``rd_last``,
+       ``rd_ready``, ``rd_valid``
+     - y 537.60, 540.96 to 752.64, 756.00, 759.36, 762.72 um
+     - y 645.54, 648.90 to 860.58, 863.94, 867.30, 870.66 um
+   * - north edge, Metal2 and Metal4: scan, bridge, ``clk_smp``,
+       ``hclk``, ``rst_smp_n``, ``hresetn``
+     - x 955.20 to 1079.04 um (``clk_smp`` at 1026.24, Metal4)
+     - x 1127.52 to 1251.36 um (``clk_smp`` at 1198.56, Metal4)
+   * - ``clk_smp`` latest sink, slow / fast (limit 2.7 ns)
+     - 2.308 / 0.952 ns (run 12)
+     - 2.347 / 0.983 ns
+   * - ``clk_smp`` skew, slow / fast (limit 0.6 ns)
+     - 0.535 / 0.204 ns
+     - 0.359 / 0.132 ns
+   * - record length
+     - 512 samples a channel, 2,048 beats
+     - 1,024 samples a channel, 4,096 beats, ``rd_last`` on beat 4,095
+   * - ``POST_COUNT``
+     - 9 bits
+     - 10 bits (``[9:0]``); the trigger sample is entry 1,023 - P
+   * - first beat after the last post-trigger sample at the ports
+     - 16 cycles
+     - 17 cycles (bound 16 cycles after it reaches the rings, kept)
+   * - beats after an ABORT in a drain
+     - at most 9
+     - at most 9 (bound 16)
+   * - power on the workload, slow corner
+     - 74.75 mW over 24.1 us, 1.80 uJ a record
+     - 78.34 mW over 45.5 us, 3.56 uJ a record (run 16)
+   * - spare cells
+     - 973 in 34 islands and 8 ring sets, 11 used
+     - 808 in 28 band islands, 2 gap islands and 8 ring sets, none used
+
+The pins keep their order and layers; only their coordinates follow the
+larger outline, as read from the committed LEFs (``views/trg_eco4/`` and
+``views/trg_deep/``). The insertion delay is the latest ``clk_smp`` sink,
+flops and SRAM clock pins, from the pin, measured by the project's clock
+check in ``func`` and ``shift`` alike; the typical corner was not measured.
+The top balances ``clk_smp`` at the block with these figures. The spare
+cells follow section Spare cells with no corner islands, and the gap islands
+hold four ``hclk`` and four ``clk_smp`` flops each.
+
+The views are those of section Hand-off files, written by ``make
+views-trg_deep`` from ``build/flow/results/ihp-sg13g2/trg/deep_final/6_final.odb``,
+committed by ``make update-views-trg_deep`` and compared with flat timing by
+``make check-views-trg_deep``. Their SRAM views are the macro's Liberty
+copies with every input slew limit 5% under the kit's (``make deep-kit``),
+which the block was built and signed off with.
+
 What the block does not check
 -----------------------------
 

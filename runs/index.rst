@@ -265,3 +265,23 @@ table.
      - 0
      - 820,490
      - r14_deep_first_pass.rst
+   * - 15
+     - ``trg_deep`` closure, first try: fitted layer RC, read data at their
+       pins, a leaf driver for each macro; GDS and full sign-off
+     - +0.551 (sign-off)
+     - 0
+     - +0.014 (sign-off)
+     - 0
+     - 0
+     - 819,640
+     - r15_deep_closure.rst
+   * - 16
+     - ``trg_deep`` closure run: wires over 500 um split, macros balanced
+       against the register tree; GDS, full sign-off, own checks
+     - +0.311 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - 0
+     - 833,035
+     - r15_deep_closure.rst

@@ -27,20 +27,20 @@ trg_deep,bench_first_beat_cycles,17
 trg_deep,bench_samples_per_cycle,16
 trg_deep,bench_trig_low_cycles,16
 trg_deep,bench_trigger_latency_cycles,8
-trg_deep,cell_area_um2,820490
+trg_deep,cell_area_um2,833035
 trg_deep,core_area_um2,3.49324e+06
 trg_deep,die_area_um2,3.63642e+06
 trg_deep,excepted_endpoints,706
 trg_deep,exceptions,14
-trg_deep,hold_slack_ns,0.016381
+trg_deep,hold_slack_ns,0.037786
 trg_deep,max_delays_ns,8.333
 trg_deep,multicycles,3
 trg_deep,period_ns,8.333
-trg_deep,power_mw,77.4131
-trg_deep,setup_slack_ns,-0.032625
+trg_deep,power_mw,78.3378
+trg_deep,setup_slack_ns,0.311433
 trg_deep,synth_cells,28891
 trg_deep,timed_endpoints,41693
-trg_deep,wire_length_um,2.3711e+06
+trg_deep,wire_length_um,2.37083e+06
 trg_eco,bench_activity_end_ns,50334
 trg_eco,bench_activity_start_ns,26208
 trg_eco,bench_cycles,2895

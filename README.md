@@ -13,10 +13,10 @@ programmable (bit 8 of `TRIG_WIDTH`, `INVERT`). The chip's base layers are those
 `trg_eco4` is signed off its metal revision is `trg_eco4` on them: Metal1 to Metal4 and Via1 to Via3 change, every
 other mask stays as it is.
 
-`trg_deep` (release 1.4, in progress) is a derivative with the function of `trg_eco4` and twice the history: eight
-1024x32 macros, 1,024 samples per channel (8.53 us at 120 MHz), in an outline of its own (2399.04 x 1515.78 um),
-built from RTL to GDS under the updated kit. Its first pass (run 14) ran every check of sign-off and every own check,
-and its RTL is frozen; closure follows.
+`trg_deep` (release 1.4) is a derivative with the function of `trg_eco4` and twice the history: eight 1024x32
+macros, 1,024 samples per channel (8.53 us at 120 MHz), in an outline of its own (2399.04 x 1515.78 um), built from
+RTL to GDS under the updated kit. Its RTL is frozen since the first pass (run 14); the closure run (run 16) meets
+every target and the plan's bars, and the release run of all six levels is its sign-off (see Status).
 
 The ports and registers are specified in `doc/interface.rst`, the implementation in `doc/spec.rst`, the design
 review in `doc/design_review.rst`, and what chip integration receives in `doc/integration.rst`.
@@ -27,7 +27,7 @@ review in `doc/design_review.rst`, and what chip integration receives in `doc/in
 
 ![Nets of the trg_eco4 change (green) between islands band33, gap_east and band43, run 12](runs/change_trg_eco4.png)
 
-![Layout of the trg_deep first pass, run 14](runs/layout_trg_deep.png)
+![Layout of the trg_deep closure run, run 16](runs/layout_trg_deep.png)
 
 ## Targets
 
@@ -38,27 +38,27 @@ run 06 (`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24), the pulse
 (`runs/r10_spare_cells.rst`, scripts of commit 791aca2) and the metal-only column from run 12
 (`runs/r12_metal_only_change.rst`, scripts of commit 5a112a9), each read by its full sign-off run and the own checks
 on sign-off's extraction. The ECO levels are extracted with the updated rules. The derivative's column comes from
-its first pass, run 14 (`runs/r14_deep_first_pass.rst`, scripts of commit 5508d8c), read the same way with the updated rules; it is not signed
-off, and its misses stand in `signoff/pending`.
+its closure run, run 16 (`runs/r15_deep_closure.rst`, scripts of commit 4875390), read the same way with the updated
+rules.
 
-| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | `trg_eco3` (run 10) | `trg_eco4` (run 12) | `trg_deep` (run 14, first pass) | source |
+| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | `trg_eco3` (run 10) | `trg_eco4` (run 12) | `trg_deep` (run 16) | source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | met | met | misses setup by 33 ps at the slow corner in func (pending) | signoff slack |
-| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | +0.312 ns | +0.312 ns | -0.033 ns (pending) | signoff slack |
-| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | +0.020 ns | +0.020 ns | +0.016 ns | signoff slack |
+| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | met | met | met | signoff slack |
+| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | +0.312 ns | +0.312 ns | +0.311 ns (0.2 ns kept for later changes) | signoff slack |
+| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | +0.020 ns | +0.020 ns | +0.038 ns | signoff slack |
 | clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | signoff sdc |
 | input and output delays | as specified per port | met | met | met | met | met | met | signoff slack and sdc |
-| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | 2.308 / 0.952 ns | 2.308 / 0.952 ns | 2.536 / 1.039 ns | scripts/clock_latency.tcl |
-| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.712 ns slow (over, pending), 0.275 ns fast | scripts/clock_latency.tcl |
+| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | 2.308 / 0.952 ns | 2.308 / 0.952 ns | 2.347 / 0.983 ns (plan 2.5 ns) | scripts/clock_latency.tcl |
+| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.359 / 0.132 ns (plan 0.55 ns) | scripts/clock_latency.tcl |
 | trigger latency | at most 9 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles at both polarities | 8 cycles at both polarities | testbench, every run |
 | freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | met | met | met | signoff slack |
-| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | 0.78% | 0.78% (no cell changed) | 0.63% (571 sg13g2_buf_2) | scripts/hold_buffers.tcl |
+| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | 0.78% | 0.78% (no cell changed) | 0.75% (686 sg13g2_buf_2) | scripts/hold_buffers.tcl |
 | banned cells | none after the kit update | 0 | 0 | 0 | 0 | 0 | 0 | scripts/count_banned.tcl |
-| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | 0.08% | signoff ir |
+| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | signoff ir |
 | throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | 16 | 16 | 16 | testbench, workload run |
 | changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | added 980, removed 0, resized 0, moved 0 of 35,280 against `trg_eco2` (2.78%) | none of 36,260 against `trg_eco3`; Metal1 to Metal4 and Via1 to Via3 differ | new base layers | eco/count_changes.tcl, mask list |
 | `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | as `trg_eco2` | as `trg_eco2`, active high or low by `INVERT` | as `trg_eco4` | testbench |
-| SRAM input slew | macro limit (5% under from `trg_eco2` on) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | 0.54 ns | 0.54 ns | 0.461 ns of 0.565 (5% under 0.5952) | signoff electrical |
+| SRAM input slew | macro limit (5% under from `trg_eco2` on) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | 0.54 ns | 0.54 ns | 0.492 ns of 0.565 (5% under 0.5952); `A_DOUT` at most 12.6 fF of 64 | signoff electrical |
 
 Size and cost: 35,204 placed standard cells at the base (787,375 um2) with NUM_TERMS 6, die 2054.40 x 1300.32 um
 (2.671 mm2) at every level. Power on the workload is 72.5 mW at the base, 73.4 mW at `trg_eco` and `trg_eco2`, and
@@ -70,11 +70,13 @@ The metal-only change costs 1.7 mm of wire (2,341,460 um, +0.07%) and no measura
 74.745 mW in sign-off's power check); its masks differ from `trg_eco3`'s on Metal1 to Metal4 and Via1 to Via3 by
 945 um2 in all (run 12).
 
-`trg_deep` (run 14) has 36,992 placed standard cells and 820,490 um2 of them (28,891 cells at synthesis, and 808
-spare cells with their ties added by the flow) beside 1,121,464 um2 of macros, in a die of 2399.04 x 1515.78 um (3.636 mm2), 52.0%
-utilization at the floorplan, with 2,371,100 um of wire. Its power on the workload is 77.41 mW against `trg_eco4`'s
-74.75 mW in sign-off's power check; the workload is the same test, and its activity window of 45.5 us against
-24.1 us covers the longer drain of 4,096 beats.
+`trg_deep` (run 16) has 37,573 placed standard cells and 833,035 um2 of them (28,891 cells at synthesis, 808 spare
+cells with their ties, and the repair, tree and hold buffers of the flow), against the plan's estimate of about
+37,000 and the ceiling of 66,000, beside 1,121,464 um2 of macros, in a die of 2399.04 x 1515.78 um (3.636 mm2),
+52.0% utilization at the floorplan, with 2,370,800 um of wire. Its power on the workload is 78.34 mW against
+`trg_eco4`'s 74.75 mW in sign-off's power check. The workload is the same test, and its activity window covers one
+record, capture and drain: 45.5 us against 24.1 us for the drain of 4,096 beats instead of 2,048. That is 3.56 uJ
+a record against 1.80 uJ, or 3.48 nJ against 3.52 nJ for each sample of a channel kept.
 
 ## Status
 
@@ -89,17 +91,24 @@ is `trg_eco4` on `trg_eco3`'s base layers. Release 1.2 is commit 4433272 (`runs/
 is commit ae9d008 (`runs/r09_release_1_1.rst`, run without the locked limits beside the clone, so its lock check was
 not applicable), and release 1.0 is commit ec5ea24 (`runs/r07_release_1_0.rst`).
 
-`trg_deep` has had its first full pass (run 14, `runs/r14_deep_first_pass.rst`): the flow from its own synthesis
-to GDS with the spare cells, the margin stage after routing and the views, `signoff run signoff/trg_deep.toml` of
-every check, and every own check on the database. In the first run sign-off failed slack, electrical, rebuilt,
-record and faults; the last three were configuration items, mended before the second run with `--record`, which
-passed 29 checks and failed only slack and electrical (see the run record). Three
-misses stand in `signoff/pending` with their figures: setup -0.033 ns at one lane clock gate, nine `A_DOUT` pins
-over the macro's 64 fF, and clk_smp skew of 0.712 ns at the slow corner against 0.6 ns. The plan's own clock
-targets (2.5 ns insertion, 0.55 ns skew) and its 0.2 ns of setup slack for later changes are not met yet.
-Closure, integration notes and release 1.4 follow. The base and ECO scripts that now take
-the macro and the margins as parameters were rebuilt from an empty build folder: all five released levels came out
-with netlists and DEF byte-identical to runs 05, 06, 08, 10 and 12 (`runs/r14_deep_first_pass.rst`).
+`trg_deep` was closed in runs 15 and 16 (`runs/r15_deep_closure.rst`) from the first pass's three misses (run
+14, `runs/r14_deep_first_pass.rst`): setup -0.033 ns, nine `A_DOUT` pins over the macro's 64 fF and clk_smp skew
+of 0.712 ns, each seen only on sign-off's extraction. The gap between the flow's estimate and the extraction was
+measured first (`make deep-estimate-gap`): the updated kit's layer RC gives Metal5 half the capacitance that the
+extraction reads, so the derivative's flow now reads a layer RC fitted to run 14's extraction. Each miss was then
+fixed in the flow at its cause, with the RTL as frozen: the read data registers are placed at their `A_DOUT` pins,
+each macro's clock pin has a leaf driver of its own balanced against the register tree, repair keeps slews under
+half the limit, 0.3 ns of setup slack and no unbuffered wire over 500 um, and the margin stage stops on any setup
+miss and keeps the clock trunk's rule. On run 16's database at commit 4875390, `signoff run signoff/trg_deep.toml
+--record` passed every check but the two slack and electrical items that named the run-14 rows of
+`signoff/pending`; with those rows removed, slack and electrical pass (setup +0.311 ns, hold +0.038 ns, `A_DOUT` at
+most 12.6 fF), and nothing of `trg_deep` is pending. Every own check passed on it: clk_smp insertion 2.347 / 0.983 ns
+and skew 0.359 / 0.132 ns at the slow / fast corner, hold buffers 0.75%, no banned cell, scan shift through 16
+chains, the four-state reset simulation of RTL and netlist, the floorplan check with read data at most 39.7 um from
+their pins, the spare check, the two-cycle read report (256 of 256 paths over two periods) and the ring read check
+(12 of 12 runs). SIGNOFF PASS with the release bars at all six levels comes from the release run of release 1.4 (run 17). The base and
+ECO scripts that take the macro, the margins and the derivative's settings as parameters leave the released levels
+as they were: the release run rebuilds them and compares their databases with runs 05, 06, 08, 10 and 12.
 
 The derivative's RTL is frozen at commit 8302465 (`deep/depth_rtl.patch` on top of the polarity patches), with
 its outline: die 2399.04 x 1515.78 um (3,636,417 um2), core 2363.52 x 1477.98 um, 52.0% utilization at the
@@ -117,7 +126,7 @@ check holds the outline, pins, pin order, placement, clock tree and logic of `tr
 flops whose scan input now comes from a spare listed as exceptions. Every spare sink arrives inside the existing
 clock window, and insertion delay and skew are those of `trg_eco2` (run 10). `trg_eco2` (run 08) added the
 `TRIG_WIDTH` register by a cone copy from the patched netlist. Each level has a late and an early Liberty view per
-corner, so the top needs no block-specific derate. The released levels have nothing in `signoff/pending`; the rows there are `trg_deep`'s. The block is flat, so flat
+corner, so the top needs no block-specific derate. No level has anything in `signoff/pending`, and the file is gone. The block is flat, so flat
 timing across a hierarchy has nothing to cover.
 
 Known weaknesses:
@@ -168,15 +177,28 @@ Known weaknesses:
   bench's 50 MHz `hclk`, so the ARM races of the bench are ARMs that POST ignores. Only the 11 used spares were
   exercised; the spare cells left are tested by nothing.
 - The SRAM macros are black boxes in DRC and LVS; density rules were not checked.
-- `trg_deep` (run 14) is a first pass and not signed off: setup misses by 33 ps at a lane clock gate, nine
-  `A_DOUT` pins exceed the macro's 64 fF because the two-cycle read leaves the read data registers without a
-  timing pull, and clk_smp skew is 0.712 ns at the slow corner (rings 1 and 5 clock late); insertion is 2.536 ns
-  against the plan's 2.5 ns. All three stand in `signoff/pending`. The assertion of the two-cycle read reaches into
-  the design, so it runs in its own build (`make deep-read-check`) and not in sign-off's bench, gate-level or mutant
-  runs; the two new control mutants that survive sign-off's draw (`read_load` without reset, `read_done` stuck at 1)
-  are invisible at the ports, and the second fails that build. The SRAM input limit of 0.565 ns is carried by
-  run-time copies of the macro's Liberty views, because OpenSTA takes no pin in `set_max_transition`. The
-  derivative's spare check passes, but its spare cells, like `trg_eco3`'s, are tested by nothing that drives them.
+- `trg_deep` (run 16): the assertion of the two-cycle read reaches into the design, so it runs in its own build
+  (`make deep-read-check`) and not in sign-off's bench, gate-level or mutant runs. Of the two control mutants of
+  the read path that survive sign-off's draw, `read_done` stuck at 1 fails that build in 12 of 12 runs, and
+  `read_load` without reset passes all 12; it is argued equivalent in the specification's verification section
+  (`make deep-read-mutants`). The SRAM input limit of 0.565 ns is carried by run-time copies of the macro's Liberty
+  views, because OpenSTA takes no pin in `set_max_transition`. The derivative's spare cells, like `trg_eco3`'s, are
+  tested by nothing that drives them. Its layer RC is a fit to run 14's extraction with a mean error of 15.8% of a
+  net's capacitance, and long parallel runs on Metal5 extract at up to twice the fitted mean; the 500 um wire
+  limit and 0.3 ns of setup margin stand for that, and a later change of the derivative should measure the gap
+  again (`make deep-estimate-gap`). Setup slack is +0.311 ns against the 0.2 ns kept for later changes.
+- A probe of the read mutants built the derivative's bench with Verilator's random initial values
+  (`--x-initial unique`, seeds 1 to 3). The unmutated design failed one run of 36 (seed 2, `+test=workload`: no
+  `trig_out` for the trigger sample in cycle 3960) exactly as the mutant did. Its cause, a register without reset
+  whose power-up value reaches the trigger, or the bench, was not looked into; sign-off's bench and the four-state
+  reset simulations start from known or unknown values and pass.
+- The clock trunk's non-default rule is off while the ECO routes run, and a net routed without its rule is written
+  back without it: in `trg_eco`, `trg_eco2`, `trg_eco3` and `trg_eco4`, all 40 trunk segments are at the layer's
+  default width (`TAPER` in the DEF), 38 of them at the rule's width in `trg` (`scripts/trunk_widths.py` on each
+  level's `6_final.def`). The released databases stay as signed off; sign-off's routing check holds their trunks
+  to the LEF's spacing, and their clock figures were measured on those databases. The derivative's margin stage
+  keeps the rule (`make deep-trunk-widths`: 26 segments at the rule's width and 7 tapered after detailed routing,
+  33 and 0 after the stage, run 16).
 
 ## Spare cells and metal-only changes
 
@@ -245,7 +267,9 @@ the floorplan check, the spare check on `trg_eco3` and `trg_eco4`, the four-stat
 `trg_eco4` netlist, the clock coupling list and the mask list of `trg_eco4` against `trg_eco3`, and finally
 `make check-views`, and for `trg_deep` the own checks, the read path report and the ring read check. Each level's configuration plants the own checks' bad inputs as sign-off faults
 (`runs/own_checks_on_bad_inputs.rst`), the slow ones only with `--release`. `make signoff RELEASE=1` runs
-sign-off with `--release`.
+sign-off with `--release`. The released levels build one after the other and the derivative beside them. A dry run,
+`make -n signoff`, only prints what `make signoff` would do: since make runs every recipe line that names `$(MAKE)`
+even under `-n`, the target is defined as a plain message in a dry run, and nothing is built, checked or removed.
 
 The derivative builds with `make deep-final`: `make deep-src` applies `deep/depth_rtl.patch` and
 `deep/depth_bench.patch` after the polarity patches to a copy in `build/deep/src`, `make deep-kit` writes the
@@ -255,7 +279,11 @@ global placement (`deep/spares.tcl`). `make deep-margins` and `make deep-final` 
 on the routed database's extraction with the updated rules, route what they add, fill and write the GDS in the
 variant `deep_final`. `make deep-checks` runs the own checks on it, `make check-spares-deep` the spare check,
 `make deep-read-paths` lists every `A_DOUT` path with its two-period required time, `make deep-read-check` runs
-every bench run with the assertion of the two-cycle read, and `make views-trg_deep` writes its views. `make ci`
+every bench run with the assertion of the two-cycle read, `make deep-read-mutants` runs it on the two read-path
+mutants that sign-off's draw leaves alive, `make deep-trunk-widths` counts the clock trunk's segments by width before
+and after the margin stage, `make deep-estimate-gap` compares the flow's estimate with sign-off's extraction (and
+`make deep-layer-rc` fits the derivative's layer RC from such a comparison with `GAP_ALL=1`), and `make
+views-trg_deep`, `make update-views-trg_deep` and `make check-views-trg_deep` write, commit and check its views. `make ci`
 adds the derivative's lock, design and bench checks, its flow through global placement, `signoff run --early` on
 that database, its floorplan check, the read path report on the placed database and the ring read check.
 
