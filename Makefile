@@ -170,7 +170,7 @@ ci:
 	signoff run signoff/trg_deep.toml --early $(DEEP_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_deep
 	$(DEEP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
 		CHECK_ODB=$(CURDIR)/$(DEEP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(DEEP_RESULTS)/2_floorplan.sdc \
-		CORNER_STRIPS_FREE=1
+		CORNER_STRIPS_FREE=1 READ_DATA_MAX_UM=$(DEEP_READ_DATA_MAX_UM)
 	$(MAKE) deep-read-paths DEEP_READ_ODB=$(DEEP_RESULTS)/3_3_place_gp.odb DEEP_READ_TREE=0 \
 		DEEP_READ_REPORT=build/deep/read_paths_placed.rpt
 	$(MAKE) deep-read-check
@@ -241,51 +241,50 @@ check-floorplan: eco-kit
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SIGNOFF_CORES = 4
 SIGNOFF_LEVELS = trg trg_eco trg_eco2 trg_eco3 trg_eco4 trg_deep
-# The released levels build one after the other, since each starts from the one before, and the derivative
-# builds beside them from its own synthesis. The kits and the derivative's sources are made first, so that the
-# two builds share nothing that either writes.
+# The released levels build one after the other, since each starts from the one before, and each level's sign-off
+# starts as soon as its views are written, beside the next level's build. The derivative builds and is signed off
+# beside them from its own synthesis. The kits and the derivative's sources are made first, so that the two
+# branches share nothing that either writes. Neither branch passes -j on: the flow's own targets (do-6_report
+# do-gds) must run one after the other.
 # Under make -n, a recipe line that names $(MAKE) still runs, and several stage recipes below run commands on
 # such lines. A dry run of signoff therefore only lists the targets that it would make, and runs nothing.
+SIGNOFF_RUN = signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$$level \
+	>build/signoff_$$level.log 2>&1
 ifneq (,$(findstring n,$(firstword -$(MAKEFLAGS))))
 signoff:
 	@echo "make -n signoff: dry run, nothing is built or checked. make signoff would remove $(FLOW_WORK) and the"
-	@echo "level folders, make eco-kit deep-kit deep-src, then signoff-build-released and signoff-build-deep side by"
-	@echo "side, then signoff-runs ($(SIGNOFF_LEVELS)) and signoff-checks."
+	@echo "level folders, make eco-kit deep-kit deep-src, then signoff-released and signoff-deep side by side"
+	@echo "(each level built, then signed off beside the next build: $(SIGNOFF_LEVELS)), then signoff-checks."
 else
 signoff:
 	rm -rf $(FLOW_WORK) build/eco build/eco2 build/eco3 build/eco4 build/deep build/views build/checks build/checks_eco \
-		build/checks_eco2 build/checks_eco3 build/checks_eco4 build/checks_deep
+		build/checks_eco2 build/checks_eco3 build/checks_eco4 build/checks_deep build/signoff_*.log
 	$(MAKE) eco-kit deep-kit deep-src
-	$(MAKE) -j2 signoff-build-released signoff-build-deep
-	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) signoff-checks || status=1; exit $$status
+	status=0; \
+	$(MAKE) signoff-deep >build/signoff_branch_deep.log 2>&1 & deep=$$!; \
+	$(MAKE) signoff-released || status=1; \
+	wait $$deep || { status=1; tail -n 30 build/signoff_branch_deep.log; }; \
+	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -n 1 build/signoff_$$level.log 2>/dev/null)"; done; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
 endif
 
-.PHONY: signoff-build-released signoff-build-deep signoff-runs signoff-checks
-signoff-build-released:
-	$(MAKE) final
-	$(MAKE) views-trg
-	$(MAKE) eco
-	$(MAKE) views-trg_eco
-	$(MAKE) eco2
-	$(MAKE) views-trg_eco2
-	$(MAKE) eco3
-	$(MAKE) views-trg_eco3
-	$(MAKE) eco4
-	$(MAKE) views-trg_eco4
-
-signoff-build-deep:
-	$(MAKE) deep-final
-	$(MAKE) views-trg_deep
-
-signoff-runs:
-	@status=0; pids=; \
-	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$$level \
-			>build/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+.PHONY: signoff-released signoff-deep signoff-checks
+# Each level is built with its views, and its sign-off starts in the background; a failed build stops the branch.
+signoff-released:
+	status=0; pids=; \
+	for step in final:trg eco:trg_eco eco2:trg_eco2 eco3:trg_eco3 eco4:trg_eco4; do \
+		target=$${step%%:*}; level=$${step##*:}; \
+		$(MAKE) $$target && $(MAKE) views-$$level || { status=1; break; }; \
+		$(SIGNOFF_RUN) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(SIGNOFF_LEVELS); do tail -1 build/signoff_$$level.log; done; \
 	exit $$status
+
+signoff-deep:
+	$(MAKE) deep-final
+	$(MAKE) views-trg_deep
+	level=trg_deep; $(SIGNOFF_RUN)
 
 # every own check runs, and the target fails if any failed
 signoff-checks:

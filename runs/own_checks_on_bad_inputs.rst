@@ -414,6 +414,62 @@ The netlist reset simulation does not fail when only the working copy's reset
 is left on its tie, because the copy reloads at every idle edge while the
 clock runs (run 12).
 
+Deep-history derivative
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+     - sign-off fault
+   * - ``make deep-read-check``
+     - ``tests/faults/deep_one_cycle_read.patch`` (the read data register
+       loads at the first edge after the read)
+     - ring read check: FAIL
+     - read_check_one_cycle (trg_deep)
+   * - ``make deep-read-paths``
+     - the two-cycle exception deleted from ``constraints/trg_deep_func.sdc``
+     - read paths: FAIL
+     - read_paths_single_cycle (trg_deep)
+   * - ``deep/sram_liberty.py``
+     - a macro view whose input slew limits were removed
+     - no input slew limit found
+     - macro_views_without_limits (trg_deep)
+   * - ``make check-spares-deep``
+     - the gap islands' ``clk_smp`` spare flops moved onto ``hclk``
+     - a FAIL line of the spare check
+     - spares_gap_without_clk_smp_flops (trg_deep)
+   * - scripts/check_floorplan.tcl, corner strips
+     - a lane register moved into the north-west strip
+     - corner strips FAIL
+     - floorplan_register_in_corner_strip (trg_deep)
+   * - scripts/check_floorplan.tcl, read data at pins
+     - the register behind ``A_DOUT[5]`` of ring 0 moved 200 um; run 14's
+       database (registers up to 959 um from their pins)
+     - read data at pins FAIL (959.0 um on run 14)
+     - floorplan_read_data_far (trg_deep; caught in runs 15 and 16)
+   * - ``make deep-trunk-widths``
+     - ``trg_eco``'s final DEF in place of the derivative's
+       (``DEEP_FINAL_RESULTS`` pointed at it)
+     - trunk widths: FAIL 40 segments at default width after the margin
+       stage, 6 before
+     - none (a record; the check reads the derivative's own databases)
+   * - ``make deep-read-mutants``
+     - the two read-path mutants as RTL patches
+       (``tests/faults/deep_read_done_stuck.patch``,
+       ``tests/faults/deep_read_load_no_reset.patch``)
+     - read mutant deep_read_done_stuck: killed, 12 of 12 runs fail; the
+       other alive, as the specification argues
+     - none; the target expects the first to fail and the second to pass
+   * - ``deep/estimate_gap.tcl`` and ``.py``
+     - a database without the nets of the list (run 15's margin buffers on
+       the clock tree's database); an extraction table without the header
+     - estimate gap FAIL net ... not found (the tool now leaves out nets made
+       after the estimated database, and fails if they are more than 2%)
+     - none (a measurement, not a check)
+
 Sign-off faults
 ---------------
 

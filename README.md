@@ -267,16 +267,20 @@ the floorplan check, the spare check on `trg_eco3` and `trg_eco4`, the four-stat
 `trg_eco4` netlist, the clock coupling list and the mask list of `trg_eco4` against `trg_eco3`, and finally
 `make check-views`, and for `trg_deep` the own checks, the read path report and the ring read check. Each level's configuration plants the own checks' bad inputs as sign-off faults
 (`runs/own_checks_on_bad_inputs.rst`), the slow ones only with `--release`. `make signoff RELEASE=1` runs
-sign-off with `--release`. The released levels build one after the other and the derivative beside them. A dry run,
+sign-off with `--release`. The released levels build one after the other, each level's sign-off starts as soon as its views are written, and the derivative builds and is signed off beside them. A dry run,
 `make -n signoff`, only prints what `make signoff` would do: since make runs every recipe line that names `$(MAKE)`
 even under `-n`, the target is defined as a plain message in a dry run, and nothing is built, checked or removed.
 
 The derivative builds with `make deep-final`: `make deep-src` applies `deep/depth_rtl.patch` and
 `deep/depth_bench.patch` after the polarity patches to a copy in `build/deep/src`, `make deep-kit` writes the
 macro's views with 5% tighter input slew limits (`deep/sram_liberty.py`), and the base's flow runs under
-`deep/config.mk` in the flow variant `deep` through detailed routing, with the spare cells put in after the first
-global placement (`deep/spares.tcl`). `make deep-margins` and `make deep-final` take the SRAM input and hold margins
-on the routed database's extraction with the updated rules, route what they add, fill and write the GDS in the
+`deep/config.mk` in the flow variant `deep` through detailed routing, with the layer RC fitted to sign-off's
+extraction (`deep/layer_rc.tcl`), the read data registers placed at their `A_DOUT` pins (`deep/read_data.tcl`) and the
+spare cells put in after the first global placement (`deep/spares.tcl`), long wires split after placement
+(`deep/resize_post.tcl`) and a clock leaf of its own for each macro (`flow/cts_post.tcl` with
+`TRG_SRAM_CLOCK_LEAF`). `make deep-margins` and `make deep-final` take the SRAM input and hold margins on the routed
+database's extraction with the updated rules, stop on any setup miss, route what they add with the clock trunk's
+rule kept (and any net whose extraction misses a load pin, `deep/unannotated.tcl`), fill and write the GDS in the
 variant `deep_final`. `make deep-checks` runs the own checks on it, `make check-spares-deep` the spare check,
 `make deep-read-paths` lists every `A_DOUT` path with its two-period required time, `make deep-read-check` runs
 every bench run with the assertion of the two-cycle read, `make deep-read-mutants` runs it on the two read-path
