@@ -26,7 +26,8 @@ polarity of ``trig_out`` made programmable in metal and vias only, on eleven
 spare cells (section Spare cells). Its base layers are those of ``trg_eco3``,
 and Metal1 to Metal4 and Via1 to Via3 differ (run 12). The chip is built with
 ``trg_eco3``'s base layers and, once ``trg_eco4`` is signed off, with its
-metal. Every
+metal. ``trg_deep`` is a derivative of its own with twice the history
+(section Deep-history derivative (trg_deep), run 16). Every
 figure below names its run. Figures of run 08 are those of ``trg_eco2`` and
 hold for ``trg_eco3`` unless run 10 is named.
 
