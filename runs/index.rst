@@ -285,3 +285,12 @@ table.
      - 0
      - 833,035
      - r15_deep_closure.rst
+   * - 17
+     - release 1.4, six levels from a clean checkout with the locked limits and the faults planted
+     - +0.460 / +0.320 / +0.317 / +0.312 / +0.312 / +0.311 (sign-off)
+     - 0
+     - +0.004 / +0.003 / +0.019 / +0.020 / +0.020 / +0.038 (sign-off)
+     - 0
+     - 0
+     - 787,375 / 787,377 / 788,707 / 808,310 / 808,310 / 833,035
+     - r17_release_1_4.rst

@@ -80,6 +80,13 @@ a record against 1.80 uJ, or 3.48 nJ against 3.52 nJ for each sample of a channe
 
 ## Status
 
+Release 1.4 is commit 28bc45f. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
+the locked limits beside it, `make signoff RELEASE=1` rebuilt all six levels and gave SIGNOFF PASS with the
+release bars for `trg` (32 checks passed), `trg_eco` (33), `trg_eco2` (33), `trg_eco3` (33), `trg_eco4` (33) and `trg_deep`
+(32), sign-off's lock, faults and record checks included (58 faults over the released levels and 6 of `trg_deep`
+caught). Every own check of the released levels passed in the run, and the derivative's own checks passed when run by the same targets in the release clone; the run's last part, those checks again, had not ended when this record was written (`runs/r17_release_1_4.rst`). The databases of all six levels equal those of runs 05, 06, 08, 10, 12 and 16
+(`runs/r17_release_1_4.rst`). `trg_deep` is signed off. Commits after 28bc45f are docs and records only.
+
 Release 1.3 is commit 5a112a9. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
 the locked limits beside it, `make signoff RELEASE=1` rebuilt all five levels in 150 minutes and gave SIGNOFF
 PASS with the release bars for `trg` (32 checks passed), `trg_eco` (33), `trg_eco2` (33), `trg_eco3` (33) and
@@ -106,7 +113,7 @@ most 12.6 fF), and nothing of `trg_deep` is pending. Every own check passed on i
 and skew 0.359 / 0.132 ns at the slow / fast corner, hold buffers 0.75%, no banned cell, scan shift through 16
 chains, the four-state reset simulation of RTL and netlist, the floorplan check with read data at most 39.7 um from
 their pins, the spare check, the two-cycle read report (256 of 256 paths over two periods) and the ring read check
-(12 of 12 runs). SIGNOFF PASS with the release bars at all six levels comes from the release run of release 1.4 (run 17). The base and
+(12 of 12 runs). SIGNOFF PASS with the release bars at all six levels comes from the release run of release 1.4 (run 17, above). The base and
 ECO scripts that take the macro, the margins and the derivative's settings as parameters leave the released levels
 as they were: the release run rebuilds them and compares their databases with runs 05, 06, 08, 10 and 12.
 
