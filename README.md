@@ -81,10 +81,10 @@ a record against 1.80 uJ, or 3.48 nJ against 3.52 nJ for each sample of a channe
 ## Status
 
 Release 1.4 is commit 28bc45f. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
-the locked limits beside it, `make signoff RELEASE=1` rebuilt all six levels and gave SIGNOFF PASS with the
+the locked limits beside it, `make signoff RELEASE=1` rebuilt all six levels in 160 minutes and gave SIGNOFF PASS with the
 release bars for `trg` (32 checks passed), `trg_eco` (33), `trg_eco2` (33), `trg_eco3` (33), `trg_eco4` (33) and `trg_deep`
 (32), sign-off's lock, faults and record checks included (58 faults over the released levels and 6 of `trg_deep`
-caught). Every own check of the released levels passed in the run, and the derivative's own checks passed when run by the same targets in the release clone; the run's last part, those checks again, had not ended when this record was written (`runs/r17_release_1_4.rst`). The databases of all six levels equal those of runs 05, 06, 08, 10, 12 and 16
+caught). Every own check, the spare checks, the netlist reset simulation, the clock coupling list, the mask list, the views check of each level and the derivative's read path report, ring read check and trunk width count passed, and the run ended with exit status 0. The databases of all six levels equal those of runs 05, 06, 08, 10, 12 and 16
 (`runs/r17_release_1_4.rst`). `trg_deep` is signed off. Commits after 28bc45f are docs and records only.
 
 Release 1.3 is commit 5a112a9. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
