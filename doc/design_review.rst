@@ -649,15 +649,15 @@ with the RTL as frozen (runs 15 and 16, ``runs/r15_deep_closure.rst``).
      - serious
      - Fitted layer RC, repair to half the slew limit and 0.3 ns of setup
        margin; no RTL change.
-     - signoff slack on trg_deep (runs 15 and 16)
+     - signoff slack on trg_deep (runs 15 and 16, release run 17)
    * - E3
      - Nine ``A_DOUT`` pins over the macro's 64 fF: the two-cycle read left
        the read data registers without a timing pull.
      - serious
      - Read data registers placed at their pins after the first global
        placement and held through the second (``deep/read_data.tcl``).
-     - signoff electrical (runs 15 and 16); floorplan check item read data
-       at pins; fault floorplan_read_data_far
+     - signoff electrical (runs 15, 16 and 17); floorplan check item read
+       data at pins; fault floorplan_read_data_far (caught in runs 15 to 17)
    * - E4
      - clk_smp skew 0.712 ns: the macros of rings 1 and 5 hung on one
        ``sg13g2_buf_4`` 950 um from ring 1's pin.
@@ -665,7 +665,7 @@ with the RTL as frozen (runs 15 and 16, ``runs/r15_deep_closure.rst``).
      - Each macro has a leaf driver of its own at its clock pin on its own
        ring's branch (a shared branch is copied), balanced against the
        register tree's floor.
-     - own clock check on trg_deep (runs 15 and 16)
+     - own clock check on trg_deep (runs 15, 16 and 17)
    * - E5
      - Run 15: two read data registers of ring 1 drove 304 and 311 fF
        against their 300 fF limit over 930 um of Metal5 beside other long
@@ -673,7 +673,7 @@ with the RTL as frozen (runs 15 and 16, ``runs/r15_deep_closure.rst``).
      - serious
      - Repair after placement splits every wire over 500 um
        (``deep/resize_post.tcl``).
-     - signoff electrical (run 16)
+     - signoff electrical (runs 16 and 17)
    * - e1
      - The margin stage kept a setup miss of its start database, and its
        route took the clock trunk's rule off, so every trunk segment came
@@ -682,7 +682,7 @@ with the RTL as frozen (runs 15 and 16, ``runs/r15_deep_closure.rst``).
      - minor
      - The stage stops on any setup miss again; the derivative's route keeps
        the rule. The released levels stay as built and list the count.
-     - ``make deep-trunk-widths`` (run 16); README weaknesses
+     - ``make deep-trunk-widths`` (runs 16 and 17); README weaknesses
    * - e2
      - Run 15: the flow's detailed route left one load pin of a spare tie
        net without a recorded connection, which the final open-net check
