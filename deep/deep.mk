@@ -26,8 +26,13 @@ deep-src:
 # The derivative runs the base's flow scripts under its own configuration, in the flow variant deep, through
 # detailed routing. A stage runs again when the digest of its inputs, the stage before included, differs from its
 # stamp.
+# The compact level runs these stages again with its own configuration, variant, stamps and layer RC
+# (compact/compact.mk); DEEP_LEVEL_INPUTS then adds its own files to every stage's digest.
 DEEP_CONFIG = $(CURDIR)/deep/config.mk
 DEEP_VARIANT = deep
+DEEP_STAMP = deep
+DEEP_LEVEL_INPUTS =
+DEEP_LAYER_RC = deep/layer_rc.tcl
 DEEP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trg/$(DEEP_VARIANT)
 DEEP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DEEP_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(DEEP_VARIANT) VERILOG_FILES="$(abspath $(DEEP_FILES))"
@@ -38,24 +43,24 @@ DEEP_SRAM_LIBERTY = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m5
 
 DEEP_SYNTH_INPUTS = $(DEEP_FILES) $(DEEP_DESIGN) deep/config.mk flow/config.mk flow/synth_units.tcl \
 	deep/flow_func.sdc constraints/trg_func.sdc constraints/trg_deep_func.sdc $(wildcard $(DEEP_KIT)/*.lib) \
-	$(ECO_KIT)/dont_use.txt deep/layer_rc.tcl
-DEEP_FLOORPLAN_INPUTS = deep/config.mk deep/macros.tcl $(FLOORPLAN_INPUTS)
+	$(ECO_KIT)/dont_use.txt $(DEEP_LAYER_RC) $(DEEP_LEVEL_INPUTS)
+DEEP_FLOORPLAN_INPUTS = deep/config.mk deep/macros.tcl $(FLOORPLAN_INPUTS) $(DEEP_LEVEL_INPUTS)
 DEEP_GLOBAL_PLACE_INPUTS = deep/config.mk deep/place_skip_io_post.tcl deep/read_data.tcl deep/spares.tcl deep/place_pre.tcl \
 	deep/place_post.tcl $(GLOBAL_PLACE_INPUTS) \
-	deep/flow_func.sdc constraints/trg_deep_func.sdc
-DEEP_PLACE_INPUTS = deep/config.mk deep/resize_post.tcl $(PLACE_INPUTS)
-DEEP_CTS_INPUTS = deep/config.mk $(CTS_INPUTS) constraints/trg_deep_func.sdc
-DEEP_GRT_INPUTS = deep/config.mk $(GRT_INPUTS)
-DEEP_ROUTE_INPUTS = deep/config.mk $(ROUTE_INPUTS)
+	deep/flow_func.sdc constraints/trg_deep_func.sdc $(DEEP_LEVEL_INPUTS)
+DEEP_PLACE_INPUTS = deep/config.mk deep/resize_post.tcl $(PLACE_INPUTS) $(DEEP_LEVEL_INPUTS)
+DEEP_CTS_INPUTS = deep/config.mk $(CTS_INPUTS) constraints/trg_deep_func.sdc $(DEEP_LEVEL_INPUTS)
+DEEP_GRT_INPUTS = deep/config.mk $(GRT_INPUTS) $(DEEP_LEVEL_INPUTS)
+DEEP_ROUTE_INPUTS = deep/config.mk $(ROUTE_INPUTS) $(DEEP_LEVEL_INPUTS)
 
 # Arguments: stage, stage before, inputs, database, ORFS steps.
 define deep_stage
 	@mkdir -p $(STAMPS)
-	@digest=$$( (echo $(3); cat $(if $(2),$(STAMPS)/deep_$(2)) $(wildcard $(3))) 2>/dev/null | sha256sum | cut -c1-64); \
-	if [ -f $(DEEP_RESULTS)/$(4) ] && [ "$$digest" = "$$(cat $(STAMPS)/deep_$(1) 2>/dev/null)" ]; then \
-		echo "deep $(1): up to date"; \
+	@digest=$$( (echo $(3); cat $(if $(2),$(STAMPS)/$(DEEP_STAMP)_$(2)) $(wildcard $(3))) 2>/dev/null | sha256sum | cut -c1-64); \
+	if [ -f $(DEEP_RESULTS)/$(4) ] && [ "$$digest" = "$$(cat $(STAMPS)/$(DEEP_STAMP)_$(1) 2>/dev/null)" ]; then \
+		echo "$(DEEP_STAMP) $(1): up to date"; \
 	else \
-		rm -f $(STAMPS)/deep_$(1) && $(DEEP_ORFS) $(5) && echo $$digest > $(STAMPS)/deep_$(1); \
+		rm -f $(STAMPS)/$(DEEP_STAMP)_$(1) && $(DEEP_ORFS) $(5) && echo $$digest > $(STAMPS)/$(DEEP_STAMP)_$(1); \
 	fi
 endef
 
@@ -103,6 +108,7 @@ DEEP_READ_SPEF ?= $(basename $(DEEP_READ_ODB)).spef
 DEEP_READ_REPORT ?= $(DEEP_DIR)/read_paths.rpt
 DEEP_READ_TREE ?= 1
 DEEP_READ_SDC ?= constraints/trg_deep_func.sdc
+DEEP_READ_LOG ?= $(DEEP_DIR)/read_paths.log
 
 .PHONY: deep-read-paths
 deep-read-paths: deep-kit
@@ -112,10 +118,10 @@ deep-read-paths: deep-kit
 		LIBERTY_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 			$(DEEP_KIT)/$(DEEP_SRAM)_slow_1p08V_125C.lib" \
 		TRG_FUNC_SDC_BASE=constraints/trg_func.sdc TRG_DEEP_SDC=$(DEEP_READ_SDC) \
-		$(OPENROAD_CHECK) deep/read_paths.tcl >$(DEEP_DIR)/read_paths.log 2>&1; status=$$?; \
-	grep '^read paths\|^  ' $(DEEP_DIR)/read_paths.log; \
-	grep -q '^read paths: \(PASS\|FAIL\)' $(DEEP_DIR)/read_paths.log || \
-		{ echo "read paths: FAIL the report stopped, see $(DEEP_DIR)/read_paths.log"; status=1; }; \
+		$(OPENROAD_CHECK) deep/read_paths.tcl >$(DEEP_READ_LOG) 2>&1; status=$$?; \
+	grep '^read paths\|^  ' $(DEEP_READ_LOG); \
+	grep -q '^read paths: \(PASS\|FAIL\)' $(DEEP_READ_LOG) || \
+		{ echo "read paths: FAIL the report stopped, see $(DEEP_READ_LOG)"; status=1; }; \
 	exit $$status
 
 
@@ -155,18 +161,23 @@ include deep/checks.mk
 # The three modes of deep/estimate_gap.tcl on the clock tree's database (placement estimate), the global route's
 # (estimate after a new global route) and the final one with sign-off's extraction, then the tables. GAP_ALL=1
 # adds every routed net to the extracted table, and make deep-layer-rc fits the layer RC to it.
+# The database, its extraction, the layer RC that the estimates use and the file that a new fit is written to are
+# parameters, so that another level measures and fits its own without touching deep/layer_rc.tcl.
 DEEP_GAP_DIR ?= $(DEEP_DIR)/gap
+DEEP_GAP_ODB ?= $(DEEP_FINAL_RESULTS)/6_final.odb
 DEEP_GAP_SPEF ?= build/signoff/trg_deep/parasitics/slow_1p08V_125C.spef
+DEEP_GAP_LAYER_RC ?= $(DEEP_LAYER_RC)
+DEEP_LAYER_RC_OUT ?= deep/layer_rc.tcl
 DEEP_GAP_ENV = GAP_OUT=$(abspath $(DEEP_GAP_DIR)) SRAM_LIBERTY=$(abspath $(DEEP_KIT))/$(DEEP_SRAM) \
 	GAP_SDC="$(abspath constraints/trg_func.sdc) $(abspath constraints/trg_deep_func.sdc)" \
-	LAYER_PARASITICS_FILE=$(abspath deep/layer_rc.tcl) TRG_FLOW=$(abspath flow) MIN_ROUTING_LAYER=Metal2 \
+	LAYER_PARASITICS_FILE=$(abspath $(DEEP_GAP_LAYER_RC)) TRG_FLOW=$(abspath flow) MIN_ROUTING_LAYER=Metal2 \
 	MAX_ROUTING_LAYER=Metal5
 DEEP_GAP_OPENROAD = timeout 3600 openroad -exit -no_init -threads 4 $(abspath deep/estimate_gap.tcl)
 
 .PHONY: deep-estimate-gap deep-layer-rc
 deep-estimate-gap: deep-kit
 	@rm -rf $(DEEP_GAP_DIR) && mkdir -p $(DEEP_GAP_DIR)
-	@cd $(DEEP_GAP_DIR) && $(DEEP_GAP_ENV) GAP_MODE=extracted GAP_ODB=$(abspath $(DEEP_FINAL_RESULTS)/6_final.odb) \
+	@cd $(DEEP_GAP_DIR) && $(DEEP_GAP_ENV) GAP_MODE=extracted GAP_ODB=$(abspath $(DEEP_GAP_ODB)) \
 		GAP_SPEF=$(abspath $(DEEP_GAP_SPEF)) GAP_ALL=$(GAP_ALL) $(DEEP_GAP_OPENROAD) >extracted.log 2>&1 || \
 		{ tail -n 5 extracted.log; exit 1; }
 	@cd $(DEEP_GAP_DIR) && { $(DEEP_GAP_ENV) GAP_MODE=placement GAP_ODB=$(abspath $(DEEP_RESULTS)/4_cts.odb) \
@@ -174,11 +185,11 @@ deep-estimate-gap: deep-kit
 		$(DEEP_GAP_ENV) GAP_MODE=route GAP_ODB=$(abspath $(DEEP_RESULTS)/5_1_grt.odb) \
 		$(DEEP_GAP_OPENROAD) >route.log 2>&1; status=$$?; wait $$! || status=1; \
 		test $$status -eq 0 || { tail -n 5 placement.log route.log; exit 1; }; }
-	@python3 deep/estimate_gap.py $(DEEP_GAP_DIR) deep/layer_rc.tcl | tee $(DEEP_GAP_DIR)/tables.txt
+	@python3 deep/estimate_gap.py $(DEEP_GAP_DIR) $(DEEP_GAP_LAYER_RC) | tee $(DEEP_GAP_DIR)/tables.txt
 
 deep-layer-rc:
 	@test -s $(DEEP_GAP_DIR)/nets_extracted.tsv || { echo "deep-layer-rc: run make deep-estimate-gap GAP_ALL=1 first"; exit 1; }
-	python3 deep/estimate_gap.py --layer-rc $(DEEP_GAP_DIR) $(ECO_KIT)/setRC.tcl deep/layer_rc.tcl
+	python3 deep/estimate_gap.py --layer-rc $(DEEP_GAP_DIR) $(ECO_KIT)/setRC.tcl $(DEEP_LAYER_RC_OUT)
 
 # the two control mutants of the read path that survive sign-off's draw, each on a copy of the derivative's
 # sources, against the ring read check: read_done stuck at 1 must fail it, and read_load without reset is the

@@ -19,7 +19,7 @@ DEEP_HOLD_MARGIN = 0.010
 DEEP_FINAL_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DEEP_CONFIG) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(DEEP_FINAL_VARIANT) VERILOG_FILES="$(abspath $(DEEP_FILES))" \
 	NUM_CORES=$(DEEP_FINAL_THREADS) RCX_RULES=$(abspath $(ECO_RULES)) \
-	LAYER_PARASITICS_FILE=$(abspath deep/layer_rc.tcl) ECO_RULES=$(abspath $(ECO_RULES)) \
+	LAYER_PARASITICS_FILE=$(abspath $(DEEP_LAYER_RC)) ECO_RULES=$(abspath $(ECO_RULES)) \
 	ECO_DONT_USE=$(abspath $(ECO_KIT)/dont_use.txt)
 DEEP_FINAL_OPENROAD = timeout 3600 openroad -exit -no_init -threads $(DEEP_FINAL_THREADS)
 DEEP_FINAL_SETTINGS = $(DEEP_FINAL_VARIANT) $(DEEP_SRAM) $(DEEP_SLEW_FRACTION) $(DEEP_HOLD_MARGIN) \
@@ -28,20 +28,20 @@ DEEP_FINAL_SETTINGS = $(DEEP_FINAL_VARIANT) $(DEEP_SRAM) $(DEEP_SLEW_FRACTION) $
 # Arguments: stage, stage before, inputs, database, commands.
 define deep_final_stage
 	@mkdir -p $(STAMPS) $(DEEP_FINAL_REPORTS)
-	@digest=$$( (echo $(DEEP_FINAL_SETTINGS) $(3); cat $(STAMPS)/deep_$(2) $(wildcard $(3))) 2>/dev/null | \
+	@digest=$$( (echo $(DEEP_FINAL_SETTINGS) $(3); cat $(STAMPS)/$(DEEP_STAMP)_$(2) $(wildcard $(3))) 2>/dev/null | \
 		sha256sum | cut -c1-64); \
-	if [ -f $(DEEP_FINAL_RESULTS)/$(4) ] && [ "$$digest" = "$$(cat $(STAMPS)/deep_$(1) 2>/dev/null)" ]; then \
-		echo "deep $(1): up to date"; \
+	if [ -f $(DEEP_FINAL_RESULTS)/$(4) ] && [ "$$digest" = "$$(cat $(STAMPS)/$(DEEP_STAMP)_$(1) 2>/dev/null)" ]; then \
+		echo "$(DEEP_STAMP) $(1): up to date"; \
 	else \
-		rm -f $(STAMPS)/deep_$(1) && $(5) && echo $$digest > $(STAMPS)/deep_$(1); \
+		rm -f $(STAMPS)/$(DEEP_STAMP)_$(1) && $(5) && echo $$digest > $(STAMPS)/$(DEEP_STAMP)_$(1); \
 	fi
 endef
 
-DEEP_MARGINS_INPUTS = eco/eco2_margins.tcl scripts/extract.tcl $(ECO_RULES) $(ECO_KIT)/dont_use.txt \
+DEEP_MARGINS_INPUTS = $(DEEP_LEVEL_INPUTS) eco/eco2_margins.tcl scripts/extract.tcl $(ECO_RULES) $(ECO_KIT)/dont_use.txt \
 	$(DEEP_FUNC_SDC) constraints/trg_func.sdc constraints/trg_deep_func.sdc $(DEEP_SHIFT_SDC) \
 	$(DEEP_KIT)/$(DEEP_SRAM)_slow_1p08V_125C.lib $(DEEP_KIT)/$(DEEP_SRAM)_fast_1p32V_m55C.lib
-DEEP_FINISH_INPUTS = eco/eco2_route.tcl eco/eco_finish.tcl deep/unannotated.tcl deep/layer_rc.tcl $(DEEP_CONFIG) flow/config.mk \
-	flow/route.mk flow/route_layers.tcl
+DEEP_FINISH_INPUTS = eco/eco2_route.tcl eco/eco_finish.tcl deep/unannotated.tcl $(DEEP_LAYER_RC) $(DEEP_CONFIG) flow/config.mk \
+	flow/route.mk flow/route_layers.tcl $(DEEP_LEVEL_INPUTS)
 
 .PHONY: deep-margins deep-final
 

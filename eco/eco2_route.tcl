@@ -124,7 +124,8 @@ global_route -end_incremental
 # The clock trunk's nets lose their non-default rule while the router runs, because a router started on a routed
 # database reads their wide, widely spaced wires as breaking that rule and rips them up.
 # With ECO_KEEP_RULES (the derivative), they keep it: a net routed without its rule is written back without it,
-# and every trunk segment then reads TAPER, at the layer's default width (38 of 40 segments in trg_eco).
+# and every trunk segment then reads TAPER, at the layer's default width (all 40 in trg_eco, where trg had 38 at the
+# rule's width).
 set rule_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && ![env_var_equals ECO_KEEP_RULES 1]} {

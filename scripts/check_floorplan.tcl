@@ -97,7 +97,16 @@ foreach inst [$floorplan_block getInsts] {
 }
 set core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]
-result "utilization" [expr {abs($utilization - 52.0) <= 1.5}] [format "%.1f%% at the floorplan (52 +- 1.5)" $utilization]
+# The target is the level's own (TRG_FLOORPLAN_UTILIZATION in its settings), the specification's 52% by default.
+set target 52.0
+if {[info exists ::env(TRG_FLOORPLAN_UTILIZATION)]} {
+  if {![string is double -strict $::env(TRG_FLOORPLAN_UTILIZATION)]} {
+    give_up "utilization" "TRG_FLOORPLAN_UTILIZATION is not a number: $::env(TRG_FLOORPLAN_UTILIZATION)"
+  }
+  set target [expr {double($::env(TRG_FLOORPLAN_UTILIZATION))}]
+}
+result "utilization" [expr {abs($utilization - $target) <= 1.5}] \
+  [format "%.1f%% at the floorplan (%g +- 1.5)" $utilization $target]
 odb::dbDatabase_destroy $floorplan
 
 read_db $placed_odb
