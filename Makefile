@@ -147,6 +147,8 @@ include eco/eco4.mk
 include eco/eco4_checks.mk
 include eco/masks.mk
 include deep/deep.mk
+include compact/compact.mk
+include tests/xinit.mk
 
 # continuous integration: function of the base and of the patched copies, the flow through global placement, early
 # sign-off of every level and the floorplan check, for the base and for the derivative
@@ -168,12 +170,21 @@ ci:
 	signoff run signoff/trg_deep.toml --only lock,design,bench --out build/signoff/ci_function_deep
 	$(MAKE) deep-globalplace
 	signoff run signoff/trg_deep.toml --early $(DEEP_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_deep
-	$(DEEP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
-		CHECK_ODB=$(CURDIR)/$(DEEP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(DEEP_RESULTS)/2_floorplan.sdc \
-		CORNER_STRIPS_FREE=1 READ_DATA_MAX_UM=$(DEEP_READ_DATA_MAX_UM)
+	$(MAKE) deep-check-floorplan-placed
 	$(MAKE) deep-read-paths DEEP_READ_ODB=$(DEEP_RESULTS)/3_3_place_gp.odb DEEP_READ_TREE=0 \
 		DEEP_READ_REPORT=build/deep/read_paths_placed.rpt
 	$(MAKE) deep-read-check
+	signoff run signoff/trg_deep_compact.toml --only lock,design,bench --out build/signoff/ci_function_compact
+	$(MAKE) compact-synth-check compact-globalplace
+	signoff run signoff/trg_deep_compact.toml --early $(COMPACT_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_compact
+	$(COMPACT_MAKE) deep-check-floorplan-placed
+
+# the floorplan check of a derivative level on its globally placed database
+.PHONY: deep-check-floorplan-placed
+deep-check-floorplan-placed:
+	$(DEEP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl BANNED_FILE=$(CURDIR)/$(ECO_KIT)/dont_use.txt \
+		CHECK_ODB=$(CURDIR)/$(DEEP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(DEEP_RESULTS)/2_floorplan.sdc \
+		CORNER_STRIPS_FREE=1 READ_DATA_MAX_UM=$(DEEP_READ_DATA_MAX_UM)
 
 # own checks
 # The clock check takes the sign-off extraction when it is newer than the database, else the flow's own SPEF
@@ -240,10 +251,10 @@ check-floorplan: eco-kit
 # the own checks on each database and the check of each level's committed timing views, every one of them run
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SIGNOFF_CORES = 4
-SIGNOFF_LEVELS = trg trg_eco trg_eco2 trg_eco3 trg_eco4 trg_deep
+SIGNOFF_LEVELS = trg trg_eco trg_eco2 trg_eco3 trg_eco4 trg_deep trg_deep_compact
 # The released levels build one after the other, since each starts from the one before, and each level's sign-off
 # starts as soon as its views are written, beside the next level's build. The derivative builds and is signed off
-# beside them from its own synthesis. The kits and the derivative's sources are made first, so that the two
+# beside them from its own synthesis, and the compact level builds beside the derivative's sign-off. The kits and the derivative's sources are made first, so that the two
 # branches share nothing that either writes. Neither branch passes -j on: the flow's own targets (do-6_report
 # do-gds) must run one after the other.
 # Under make -n, a recipe line that names $(MAKE) still runs, and several stage recipes below run commands on
@@ -255,10 +266,12 @@ signoff:
 	@echo "make -n signoff: dry run, nothing is built or checked. make signoff would remove $(FLOW_WORK) and the"
 	@echo "level folders, make eco-kit deep-kit deep-src, then signoff-released and signoff-deep side by side"
 	@echo "(each level built, then signed off beside the next build: $(SIGNOFF_LEVELS)), then signoff-checks."
+	@echo "signoff-deep builds trg_deep_compact beside the sign-off of trg_deep."
 else
 signoff:
 	rm -rf $(FLOW_WORK) build/eco build/eco2 build/eco3 build/eco4 build/deep build/views build/checks build/checks_eco \
-		build/checks_eco2 build/checks_eco3 build/checks_eco4 build/checks_deep build/signoff_*.log
+		build/checks_eco2 build/checks_eco3 build/checks_eco4 build/checks_deep build/compact build/checks_compact \
+		build/signoff_*.log
 	$(MAKE) eco-kit deep-kit deep-src
 	status=0; \
 	$(MAKE) signoff-deep >build/signoff_branch_deep.log 2>&1 & deep=$$!; \
@@ -284,7 +297,12 @@ signoff-released:
 signoff-deep:
 	$(MAKE) deep-final
 	$(MAKE) views-trg_deep
-	level=trg_deep; $(SIGNOFF_RUN)
+	status=0; \
+	level=trg_deep; $(SIGNOFF_RUN) & deep=$$!; \
+	{ $(MAKE) compact-synth-check compact-final && $(MAKE) views-trg_deep_compact && \
+		level=trg_deep_compact && $(SIGNOFF_RUN); } || status=1; \
+	wait $$deep || status=1; \
+	exit $$status
 
 # every own check runs, and the target fails if any failed
 signoff-checks:
@@ -316,6 +334,13 @@ signoff-checks:
 	$(MAKE) deep-read-paths || status=1; \
 	$(MAKE) deep-read-check || status=1; \
 	$(MAKE) deep-trunk-widths || status=1; \
+	$(MAKE) check-views-trg_deep_compact || status=1; \
+	$(MAKE) compact-synth-check || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	$(MAKE) compact-read-paths || status=1; \
+	$(MAKE) compact-trunk-widths || status=1; \
+	$(MAKE) xinit-regression || status=1; \
+	$(MAKE) xinit-fault || status=1; \
 	exit $$status
 
 clean:

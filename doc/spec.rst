@@ -537,6 +537,39 @@ rising, falling and dV/dt conditions at 0 for the first sample after the
 arming, which also clears their persistence counters, and no trigger or record
 entry comes from an earlier sample.
 
+Random initial values
+~~~~~~~~~~~~~~~~~~~~~
+
+``make xinit-regression`` (``scripts/xinit_regression.sh``) builds the bench
+of the base, of ``trg_eco4``'s copy and of the derivative's copy with
+Verilator's random power-up values (``--x-initial unique --x-assign unique
+--x-initial-edge``) and runs every bench run of each design file for seeds 1
+to 8 (288 runs). A run that does not build, times out or prints no verdict
+fails it. ``make xinit-fault`` removes the reset of ``occurrence_setting`` in
+a copy of the base (``tests/faults/xinit_occurrence_no_reset.patch``) and
+passes only if the regression then fails.
+
+``--x-initial-edge`` is needed because the resets are low from time zero.
+Without it, a run in which both the second flop of ``reset_sync`` and
+``rst_n`` power up at 0 sees no falling edge of ``rst_n``, and the 316
+registers that ``rst_n`` clears asynchronously behind a clock gate keep their
+random values: the lane, combiner and sequencer settings and the sequencer's
+copies taken at arming. Seeds 2 and 11 of 1 to 12 did this in all three
+copies, so the workload's care bits and ``occurrence_setting`` stayed random
+and no trigger came. A reset pin acts on its level, and a copy that holds
+each of those registers cleared while its reset is low passes the same seeds
+without the edge, so the failure comes from the simulation and not from the
+design. Every register without a reset and every synchronizer without one
+was read, and none depends on its power-up value.
+
+At power-up a random ``bridge_state`` in the bridge's ``clk_smp`` half can
+raise ``cfg_write`` in the first three ``clk_smp`` cycles, before the
+synchronized copy of ``hresetn`` clears it. The write is lost because
+``rst_n`` holds every register that it could reach cleared over that time,
+provided ``rst_smp_n`` is low for at least its minimum of four ``clk_smp``
+cycles from power-up with the clock running. The bench holds both resets
+longer than their minimum, so this window is argued here and not simulated.
+
 Floorplan
 ---------
 
@@ -1762,8 +1795,9 @@ second after a read edge").
 
 ``read_load`` without reset passes all 12 runs, also with Verilator's random
 initial values (seeds 1 to 3, in which ``read_load`` starts at 1 in two to six
-rings; one run failed alike with and without the mutant, from the design's
-random power-up state). It is equivalent at every port and assertion. The
+rings; one run failed alike with and without the mutant, because the
+simulation gave the reset no falling edge, as section Random initial values
+explains). It is equivalent at every port and assertion. The
 mutant still loads ``read_done`` at every rising edge, so it differs from the
 design only from the fall of ``rst_n`` to the next rising edge of ``clk``,
 and only if ``read_load`` is 1 then (a macro read one edge earlier, or its
@@ -1909,3 +1943,67 @@ at default width after the stage that was not before (``make
 deep-trunk-widths``). A net whose extraction leaves a load pin out (the
 router reached the pin but recorded no connection to it; one tie net of a
 spare island in run 15) is routed again by the stage.
+
+Compact outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``trg_deep_compact`` is ``trg_deep``'s frozen RTL and synthesized netlist in
+a smaller outline. Function, ports, pin edges, clocks, modes, spare set and
+every target are those of ``trg_deep``. The level synthesizes the
+derivative's sources with the derivative's settings, and ``make
+compact-synth-check`` fails unless its netlist equals ``trg_deep``'s byte
+for byte and its design file differs from ``trg_deep``'s only in the flow
+configuration that it names. Everything from the floorplan on is its own:
+``compact/config.mk`` includes the derivative's settings and sets the
+outline, and ``compact/compact.mk`` runs the derivative's stages, margin
+stage, own checks and views under the flow variants ``compact`` and
+``compact_final``.
+
+The standard cells and macros cover 1,815,442 um\ :sup:`2` at the floorplan,
+so 62% is a core of 2,928,132 um\ :sup:`2`. On the site and row grid, with
+``trg_deep``'s margins of 17.76 and 18.90 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``trg_deep``
+     - ``trg_deep_compact``
+   * - die
+     - 2399.04 x 1515.78 um
+     - 2200.80 x 1391.04 um (3,061,401 um\ :sup:`2`, 15.8% less)
+   * - core
+     - 2363.52 x 1477.98 um
+     - 2165.28 x 1353.24 um (1.600:1)
+   * - utilization at the floorplan
+     - 52.0%
+     - 62.0%
+   * - band between the macro rows, inside the halos
+     - 785 um high
+     - 660 um high
+   * - strips beside the outer macros, to the halo
+     - 243 um wide
+     - 144.6 um wide
+
+The 62% is this level's own floorplan target in place of the 52% of the
+section Size. The floorplan check reads the target from the level's setting
+``TRG_FLOORPLAN_UTILIZATION`` (52% when it is not set, so the other levels'
+checks are unchanged) and allows 1.5 points either way.
+
+The macro span is that of ``trg_deep``, so only the strips and the band
+shrink. The arrangement, the read data registers at their pins, the power
+grid and the spare set with its coverage rule are those of ``trg_deep``. The
+210 west pins spread over the band's west edge, 2.94 um apart. The strips
+stay free of registers: a register in a strip corner would lie 2.45 mm from
+the clock pin, farther than any sink of ``trg_deep``, and more than 400 um
+from the nearest band island. The 28 band islands follow the smaller band on
+the same 7 x 4 grid.
+
+Standard cells route only in the band, the strips and the gaps, because the
+macros block Metal1 to Metal4 and carry the Metal5 straps. Congestion is
+judged at global route by layer and by region from the router's saved
+capacity and use of each gcell (``make route-use``, ``scripts/route_use.tcl``
+and ``scripts/route_use.py``), which also draws the congestion map. Adjusted
+use leaves out the share of each gcell that the layer adjustments reserve
+(0.65 on Metal2, 0.5 on Metal3, 0.15 above). Detailed routing starts only
+with no overflow and at least 0.3 ns of setup slack at global route.
