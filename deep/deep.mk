@@ -168,6 +168,7 @@ DEEP_GAP_ODB ?= $(DEEP_FINAL_RESULTS)/6_final.odb
 DEEP_GAP_SPEF ?= build/signoff/trg_deep/parasitics/slow_1p08V_125C.spef
 DEEP_GAP_LAYER_RC ?= $(DEEP_LAYER_RC)
 DEEP_LAYER_RC_OUT ?= deep/layer_rc.tcl
+DEEP_LAYER_RC_SOURCE ?= run 14's routed database
 DEEP_GAP_ENV = GAP_OUT=$(abspath $(DEEP_GAP_DIR)) SRAM_LIBERTY=$(abspath $(DEEP_KIT))/$(DEEP_SRAM) \
 	GAP_SDC="$(abspath constraints/trg_func.sdc) $(abspath constraints/trg_deep_func.sdc)" \
 	LAYER_PARASITICS_FILE=$(abspath $(DEEP_GAP_LAYER_RC)) TRG_FLOW=$(abspath flow) MIN_ROUTING_LAYER=Metal2 \
@@ -189,7 +190,7 @@ deep-estimate-gap: deep-kit
 
 deep-layer-rc:
 	@test -s $(DEEP_GAP_DIR)/nets_extracted.tsv || { echo "deep-layer-rc: run make deep-estimate-gap GAP_ALL=1 first"; exit 1; }
-	python3 deep/estimate_gap.py --layer-rc $(DEEP_GAP_DIR) $(ECO_KIT)/setRC.tcl $(DEEP_LAYER_RC_OUT)
+	python3 deep/estimate_gap.py --layer-rc $(DEEP_GAP_DIR) $(ECO_KIT)/setRC.tcl $(DEEP_LAYER_RC_OUT) "$(DEEP_LAYER_RC_SOURCE)"
 
 # the two control mutants of the read path that survive sign-off's draw, each on a copy of the derivative's
 # sources, against the ring read check: read_done stuck at 1 must fail it, and read_load without reset is the

@@ -5,6 +5,7 @@
 DEEP_FINAL_VARIANT = deep_final
 DEEP_FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/trg/$(DEEP_FINAL_VARIANT)
 DEEP_FINAL_REPORTS = $(DEEP_DIR)/final
+DEEP_FINAL_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/trg/$(DEEP_FINAL_VARIANT)
 DEEP_FINAL_THREADS = $(ECO_THREADS)
 DEEP_FUNC_SDC = deep/flow_func.sdc
 DEEP_SHIFT_SDC = constraints/trg_shift.sdc
@@ -40,7 +41,7 @@ endef
 DEEP_MARGINS_INPUTS = $(DEEP_LEVEL_INPUTS) eco/eco2_margins.tcl scripts/extract.tcl $(ECO_RULES) $(ECO_KIT)/dont_use.txt \
 	$(DEEP_FUNC_SDC) constraints/trg_func.sdc constraints/trg_deep_func.sdc $(DEEP_SHIFT_SDC) \
 	$(DEEP_KIT)/$(DEEP_SRAM)_slow_1p08V_125C.lib $(DEEP_KIT)/$(DEEP_SRAM)_fast_1p32V_m55C.lib
-DEEP_FINISH_INPUTS = eco/eco2_route.tcl eco/eco_finish.tcl deep/unannotated.tcl $(DEEP_LAYER_RC) $(DEEP_CONFIG) flow/config.mk \
+DEEP_FINISH_INPUTS = eco/eco2_route.tcl eco/eco_finish.tcl deep/unannotated.tcl scripts/extract.tcl $(DEEP_LAYER_RC) $(DEEP_CONFIG) flow/config.mk \
 	flow/route.mk flow/route_layers.tcl $(DEEP_LEVEL_INPUTS)
 
 .PHONY: deep-margins deep-final
@@ -69,6 +70,7 @@ deep-margins: deep-route
 # With no margin taken, the database passes through without a reroute.
 deep-final: deep-margins
 	$(call deep_final_stage,final,margins,$(DEEP_FINISH_INPUTS),6_final.gds, \
+		rm -f $(DEEP_FINAL_REPORTS)/route_again.log $(DEEP_FINAL_REPORTS)/reroute_again.txt && \
 		rm -f $(DEEP_FINAL_RESULTS)/5_eco_route.odb $(DEEP_FINAL_RESULTS)/6_1_fill.odb \
 			$(DEEP_FINAL_RESULTS)/6_final.odb $(DEEP_FINAL_RESULTS)/6_final.gds && \
 		{ ODB_FILE=$(DEEP_RESULTS)/5_2_route.odb SPEF_FILE=$(DEEP_FINAL_REPORTS)/parasitics/slow_1p08V_125C.spef \
@@ -81,6 +83,22 @@ deep-final: deep-margins
 			ECO_IN_ODB=$(abspath $(DEEP_FINAL_RESULTS)/5_deep_margins.odb) ECO_ALLOW_UNCHANGED=1 ECO_KEEP_RULES=1 \
 			ECO_REROUTE_FILE=$(abspath $(DEEP_FINAL_REPORTS)/reroute.txt) \
 			>$(DEEP_FINAL_REPORTS)/route.log 2>&1 && \
+		cp $(DEEP_FINAL_ECO_REPORTS)/eco2_rerouted.txt $(DEEP_FINAL_REPORTS)/rerouted_first.txt && \
+		{ ODB_FILE=$(DEEP_FINAL_RESULTS)/5_eco_route.odb RULES=$(ECO_RULES) OUT_DIR=$(DEEP_FINAL_REPORTS)/parasitics_route \
+			$(DEEP_FINAL_OPENROAD) scripts/extract.tcl >$(DEEP_FINAL_REPORTS)/extract_route.log 2>&1 && \
+			ODB_FILE=$(DEEP_FINAL_RESULTS)/5_eco_route.odb \
+			SPEF_FILE=$(DEEP_FINAL_REPORTS)/parasitics_route/slow_1p08V_125C.spef \
+			LIBERTY_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(DEEP_KIT)/$(DEEP_SRAM)_slow_1p08V_125C.lib" \
+			OUT_FILE=$(DEEP_FINAL_REPORTS)/reroute_again.txt $(DEEP_FINAL_OPENROAD) deep/unannotated.tcl \
+			>$(DEEP_FINAL_REPORTS)/unannotated_again.log 2>&1 || \
+			{ tail -n 5 $(DEEP_FINAL_REPORTS)/extract_route.log $(DEEP_FINAL_REPORTS)/unannotated_again.log; exit 1; }; } && \
+		grep -h '^unannotated' $(DEEP_FINAL_REPORTS)/unannotated_again.log && \
+		{ test ! -s $(DEEP_FINAL_REPORTS)/reroute_again.txt || \
+			$(DEEP_FINAL_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=6_0_route_again \
+			ECO_START=$(abspath $(DEEP_FINAL_RESULTS)/5_eco_route.odb) \
+			ECO_IN_ODB=$(abspath $(DEEP_FINAL_RESULTS)/5_eco_route.odb) ECO_ALLOW_UNCHANGED=1 ECO_KEEP_RULES=1 \
+			ECO_REROUTE_FILE=$(abspath $(DEEP_FINAL_REPORTS)/reroute_again.txt) \
+			>$(DEEP_FINAL_REPORTS)/route_again.log 2>&1; } && \
 		$(DEEP_FINAL_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_finish \
 			>$(DEEP_FINAL_REPORTS)/finish.log 2>&1 && \
 		test -f $(DEEP_FINAL_RESULTS)/6_1_fill.odb && \
@@ -89,8 +107,10 @@ deep-final: deep-margins
 		cp $(DEEP_RESULTS)/scan_chains.tsv $(DEEP_FINAL_RESULTS)/scan_chains.tsv && \
 		$(DEEP_FINAL_RUN) do-6_report do-gds >$(DEEP_FINAL_REPORTS)/final.log 2>&1 && \
 		test -f $(DEEP_FINAL_RESULTS)/6_final.gds; status=$$?; \
-		grep -h '^eco' $(DEEP_FINAL_REPORTS)/route.log $(DEEP_FINAL_REPORTS)/finish.log 2>/dev/null; \
-		test $$status -eq 0 || { tail -n 20 $(DEEP_FINAL_REPORTS)/route.log $(DEEP_FINAL_REPORTS)/finish.log \
+		grep -h '^eco' $(DEEP_FINAL_REPORTS)/route.log $(DEEP_FINAL_REPORTS)/route_again.log \
+			$(DEEP_FINAL_REPORTS)/finish.log 2>/dev/null; \
+		test $$status -eq 0 || { tail -n 20 $(DEEP_FINAL_REPORTS)/route.log $(DEEP_FINAL_REPORTS)/route_again.log \
+			$(DEEP_FINAL_REPORTS)/finish.log \
 			$(DEEP_FINAL_REPORTS)/final.log 2>/dev/null; exit 1; })
 
 # clock trunk widths before and after the margin stage's route

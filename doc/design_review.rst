@@ -677,8 +677,8 @@ with the RTL as frozen (runs 15 and 16, ``runs/r15_deep_closure.rst``).
    * - e1
      - The margin stage kept a setup miss of its start database, and its
        route took the clock trunk's rule off, so every trunk segment came
-       out at default width (38 of 40 in ``trg_eco`` to ``trg_eco4``, 47 of
-       47 in run 14).
+       out at default width (all 40 in ``trg_eco`` to ``trg_eco4``, where
+       ``trg`` had 38 at the rule's width, and 47 of 47 in run 14).
      - minor
      - The stage stops on any setup miss again; the derivative's route keeps
        the rule. The released levels stay as built and list the count.
@@ -690,3 +690,61 @@ with the RTL as frozen (runs 15 and 16, ``runs/r15_deep_closure.rst``).
      - minor
      - The margin stage routes such nets again (``deep/unannotated.tcl``).
      - ``make deep-final`` open-net check (runs 15 and 16)
+
+Review of the compact outline
+-----------------------------
+
+``trg_deep_compact`` puts ``trg_deep``'s netlist in an outline 15.8% smaller,
+at 62% utilization at the floorplan. The review of that plan found four
+serious faults. Each is fixed in the flow or the checks and covered by the
+run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Registers in the corner strips would lie over 400 um from the nearest
+       band island, outside the spare coverage rule, and a strip corner 2.45
+       mm from the clock pin, about 2.56 ns by the plan's rule of thumb.
+     - serious
+     - The strips stay free of registers and take only repair and tree
+       buffers, as in ``trg_deep`` (``deep/macros.tcl`` on the smaller
+       outline, 144.6 um strips). The planned insertion is about 2.34 ns.
+     - floorplan check item corner strips, spare check and own clock check
+       on trg_deep_compact (run 18); fault
+       floorplan_register_in_corner_strip
+   * - C2
+     - The floorplan check held utilization to 52 +- 1.5%, so every compact
+       database would fail it.
+     - serious
+     - The check reads the target from the level's setting
+       ``TRG_FLOORPLAN_UTILIZATION``, 52% when unset; the compact level sets
+       62%.
+     - floorplan check on trg_deep_compact (62.0%, run 18); fault
+       floorplan_at_the_derivative_utilization (a 52% floorplan fails it);
+       the released levels' checks unchanged in the release run
+   * - C3
+     - ``make deep-estimate-gap`` and ``make deep-layer-rc`` read and write
+       ``trg_deep``'s files, so a renewed fit after a compact route would
+       change ``trg_deep``'s flow.
+     - serious
+     - The gap and fit targets take the database, the extraction, the layer
+       RC and the output file as parameters; ``make compact-estimate-gap``
+       and ``make compact-layer-rc`` measure and fit the compact level
+       alone, and a fit of its own would go to ``compact/layer_rc.tcl``.
+     - gap table of run 18 in its record; trg_deep equal to run 16 in the
+       release run
+   * - C4
+     - The locked open-items list has the single row ``*``, which matches
+       any item of any level, so a released level's regression could be
+       listed and CI would still pass.
+     - serious
+     - No row is listed for any level. The release bars allow nothing open.
+     - SIGNOFF PASS with the release bars at all seven levels in the release
+       run

@@ -70,7 +70,7 @@ dict for {name net} $reroute {
   }
 }
 # ECO_REROUTE_FILE (the derivative) names nets to route again although they did not change: nets whose
-# extraction leaves a load pin out.
+# extraction leaves a load pin out. A rule net may be among them only while the route keeps the rules.
 if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
   set channel [open $::env(ECO_REROUTE_FILE)]
   foreach name [split [string trim [read $channel]] "\n"] {
@@ -78,7 +78,7 @@ if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       utl::error FLW 945 "$name, named in $::env(ECO_REROUTE_FILE), is no net"
-    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+    } elseif {[$net getNonDefaultRule] ne "NULL" && ![env_var_equals ECO_KEEP_RULES 1]} {
       utl::error FLW 946 "$name carries a non-default rule and cannot be routed again"
     }
     dict set reroute $name $net
