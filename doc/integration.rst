@@ -1034,7 +1034,7 @@ chip:
    * - beats after an ABORT in a drain
      - at most 9
      - at most 9 (bound 16)
-   * - power on the workload, slow corner
+   * - power on the workload, typical corner
      - 74.75 mW over 24.1 us, 1.80 uJ a record
      - 78.34 mW over 45.5 us, 3.56 uJ a record (run 16)
    * - spare cells
@@ -1056,6 +1056,68 @@ committed by ``make update-views-trg_deep`` and compared with flat timing by
 ``make check-views-trg_deep``. Their SRAM views are the macro's Liberty
 copies with every input slew limit 5% under the kit's (``make deep-kit``),
 which the block was built and signed off with.
+
+Compact outline of the derivative (trg_deep_compact)
+----------------------------------------------------
+
+``trg_deep_compact`` (release 1.5) is ``trg_deep``'s netlist in a smaller
+outline. Function, ports, pin order and layers, clocks, modes, resets,
+register map, constraints and spare set are those of ``trg_deep``, so a chip
+can take either block without a change to its logic or constraints. Its
+figures come from run 18, the closure run (``runs/r18_compact_closure.rst``),
+read by sign-off and the project's own checks on sign-off's extraction with
+the updated rules. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``trg_deep``
+     - ``trg_deep_compact``
+   * - outline (die)
+     - 2399.04 x 1515.78 um (3.636 mm\ :sup:`2`)
+     - 2200.80 x 1391.04 um (3.061 mm\ :sup:`2`, 15.8% less)
+   * - west edge, Metal3: ``smp_data``, ``smp_ovr``
+     - y 406.98 to 1109.22 um
+     - y 388.50 to 1002.96 um (2.94 um pitch)
+   * - west edge: ``ext_trig``, ``smp_valid``
+     - y 756.42, 759.78 um
+     - y 694.26, 697.20 um
+   * - east edge, Metal3: ``trig_out``, ``rd_data``, ``rd_last``,
+       ``rd_ready``, ``rd_valid``
+     - y 645.54, 648.90 to 860.58, 863.94, 867.30, 870.66 um
+     - y 582.96, 586.32 to 798.00, 801.36, 804.72, 808.08 um
+   * - north edge, Metal2 and Metal4: scan, bridge, ``clk_smp``,
+       ``hclk``, ``rst_smp_n``, ``hresetn``
+     - x 1127.52 to 1251.36 um (``clk_smp`` at 1198.56, Metal4)
+     - x 1028.64 to 1152.48 um (``clk_smp`` at 1099.68, Metal4)
+   * - ``clk_smp`` latest sink, slow / fast (limit 2.7 ns)
+     - 2.347 / 0.983 ns
+     - 2.247 / 0.951 ns
+   * - ``clk_smp`` skew, slow / fast (limit 0.6 ns)
+     - 0.359 / 0.132 ns
+     - 0.354 / 0.152 ns
+   * - power on the workload, typical corner
+     - 78.34 mW over 45.5 us, 3.56 uJ a record
+     - 78.19 mW over 45.5 us, 3.56 uJ a record
+   * - spare cells
+     - 808 in 28 band islands, 2 gap islands and 8 ring sets, none used
+     - the same set on the smaller band, none used
+
+The pins keep their order and layers; only their coordinates follow the
+smaller outline, as read from the committed LEF (``views/trg_deep_compact/``).
+The insertion delay is measured as for ``trg_deep``, at the slow and fast
+corners in ``func`` and ``shift``; the typical corner was not measured. The
+spare cells follow section Spare cells as for ``trg_deep``: 808 cells of
+17,081 um\ :sup:`2`, every ``clk_smp`` register within 268 um of a band
+island and every ``hclk`` register within 174 um of a gap island.
+
+The views are written by ``make views-trg_deep_compact`` from
+``build/flow/results/ihp-sg13g2/trg/compact_final/6_final.odb``, committed by
+``make update-views-trg_deep_compact`` and compared with flat timing by
+``make check-views-trg_deep_compact``, with the same SRAM Liberty copies as
+``trg_deep``.
 
 What the block does not check
 -----------------------------

@@ -294,3 +294,13 @@ table.
      - 0
      - 787,375 / 787,377 / 788,707 / 808,310 / 808,310 / 833,035
      - r17_release_1_4.rst
+   * - 18
+     - ``trg_deep_compact`` closure run: ``trg_deep``'s netlist in the 62%
+       outline; GDS, full sign-off, own checks
+     - +0.544 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 0
+     - 0
+     - 831,719
+     - r18_compact_closure.rst

@@ -470,6 +470,54 @@ Deep-history derivative
        after the estimated database, and fails if they are more than 2%)
      - none (a measurement, not a check)
 
+Compact level and random initial values
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+     - sign-off fault
+   * - scripts/check_floorplan.tcl, utilization with the compact level's
+       62% target
+     - ``trg_deep``'s floorplan database (52.0%) in place of the compact
+       level's
+     - utilization FAIL
+     - floorplan_at_the_derivative_utilization (trg_deep_compact)
+   * - the other floorplan items, the spare check and the read path report
+       on the compact level's database
+     - the derivative's bad inputs on the compact level's final database
+     - as for the derivative
+     - floorplan_register_in_corner_strip, floorplan_read_data_far,
+       spares_gap_without_clk_smp_flops, read_paths_single_cycle
+       (trg_deep_compact; caught in run 18)
+   * - ``make compact-synth-check``
+     - the compact level's synthesized netlist with one comment line added;
+       a design file with the last bench run left out
+     - synthesized netlist: FAIL the compact level's netlist differs from the
+       derivative's; design file: FAIL ... differs from deep/trg_deep.json
+       beyond its flow configuration
+     - none (a record; the original netlist was put back and passed again)
+   * - ``make route-use``
+     - a placed database, which holds no global-route grid
+     - route use: no global-route grid in ...
+     - none (a measurement)
+   * - the margin stage's second route (``deep/unannotated.tcl`` on its
+       routed database)
+     - run 18's first route, which left two clock trunk nets with a load pin
+       out of the extraction
+     - unannotated: 2 nets with a load pin that the extraction leaves out
+     - none (the stage routed them again and the open-net check passed)
+   * - ``make xinit-regression``
+     - ``tests/faults/xinit_occurrence_no_reset.patch`` on a copy of the
+       base (``occurrence_setting`` without reset), seeds 1 to 3
+     - xinit regression: FAIL 3 of 3 copy and seed pairs (9 of 12 runs fail
+       in each)
+     - none; ``make xinit-fault`` expects the failure and runs in ``make
+       signoff``
+
 Sign-off faults
 ---------------
 

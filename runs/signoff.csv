@@ -41,6 +41,28 @@ trg_deep,setup_slack_ns,0.311433
 trg_deep,synth_cells,28891
 trg_deep,timed_endpoints,41693
 trg_deep,wire_length_um,2.37083e+06
+trg_deep_compact,bench_activity_end_ns,71678
+trg_deep_compact,bench_activity_start_ns,26208
+trg_deep_compact,bench_cycles,5456
+trg_deep_compact,bench_drain_cycles,4096
+trg_deep_compact,bench_first_beat_cycles,17
+trg_deep_compact,bench_samples_per_cycle,16
+trg_deep_compact,bench_trig_low_cycles,16
+trg_deep_compact,bench_trigger_latency_cycles,8
+trg_deep_compact,cell_area_um2,831719
+trg_deep_compact,core_area_um2,2.93014e+06
+trg_deep_compact,die_area_um2,3.0614e+06
+trg_deep_compact,excepted_endpoints,706
+trg_deep_compact,exceptions,14
+trg_deep_compact,hold_slack_ns,0.042599
+trg_deep_compact,max_delays_ns,8.333
+trg_deep_compact,multicycles,3
+trg_deep_compact,period_ns,8.333
+trg_deep_compact,power_mw,78.1882
+trg_deep_compact,setup_slack_ns,0.543623
+trg_deep_compact,synth_cells,28891
+trg_deep_compact,timed_endpoints,41693
+trg_deep_compact,wire_length_um,2.34688e+06
 trg_eco,bench_activity_end_ns,50334
 trg_eco,bench_activity_start_ns,26208
 trg_eco,bench_cycles,2895

@@ -18,6 +18,10 @@ macros, 1,024 samples per channel (8.53 us at 120 MHz), in an outline of its own
 RTL to GDS under the updated kit. Its RTL is frozen since the first pass (run 14); the closure run (run 16) meets
 every target and the plan's bars, and the release run of all six levels is its sign-off (see Status).
 
+`trg_deep_compact` (release 1.5) is `trg_deep`'s frozen netlist in an outline 15.8% smaller: die 2200.80 x 1391.04
+um (3.061 mm2) at 62% utilization at the floorplan, with the function, ports, pin edges, clocks, modes, spare set and
+targets of `trg_deep`. Its first run, run 18, met every target and every bar of `trg_deep` (see Status).
+
 The ports and registers are specified in `doc/interface.rst`, the implementation in `doc/spec.rst`, the design
 review in `doc/design_review.rst`, and what chip integration receives in `doc/integration.rst`.
 
@@ -29,6 +33,10 @@ review in `doc/design_review.rst`, and what chip integration receives in `doc/in
 
 ![Layout of the trg_deep closure run, run 16](runs/layout_trg_deep.png)
 
+![Layout of the trg_deep_compact closure run, run 18](runs/layout_trg_deep_compact.png)
+
+![Global-route congestion of trg_deep_compact, run 18: red over 90% of the adjusted capacity on Metal2 to Metal4, blue the macros](runs/congestion_trg_deep_compact.png)
+
 ## Targets
 
 At the slow corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner. The base column comes from
@@ -39,26 +47,26 @@ run 06 (`runs/r06_kit_update_eco.rst`, ECO scripts of commit ec5ea24), the pulse
 (`runs/r12_metal_only_change.rst`, scripts of commit 5a112a9), each read by its full sign-off run and the own checks
 on sign-off's extraction. The ECO levels are extracted with the updated rules. The derivative's column comes from
 its closure run, run 16 (`runs/r15_deep_closure.rst`, scripts of commit 4875390), read the same way with the updated
-rules.
+rules, and the compact column from run 18 (`runs/r18_compact_closure.rst`, scripts of commit 495a5b1).
 
-| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | `trg_eco3` (run 10) | `trg_eco4` (run 12) | `trg_deep` (run 16) | source |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | met | met | met | signoff slack |
-| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | +0.312 ns | +0.312 ns | +0.311 ns (0.2 ns kept for later changes) | signoff slack |
-| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | +0.020 ns | +0.020 ns | +0.038 ns | signoff slack |
-| clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | signoff sdc |
-| input and output delays | as specified per port | met | met | met | met | met | met | signoff slack and sdc |
-| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | 2.308 / 0.952 ns | 2.308 / 0.952 ns | 2.347 / 0.983 ns (plan 2.5 ns) | scripts/clock_latency.tcl |
-| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.359 / 0.132 ns (plan 0.55 ns) | scripts/clock_latency.tcl |
-| trigger latency | at most 9 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles at both polarities | 8 cycles at both polarities | testbench, every run |
-| freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | met | met | met | signoff slack |
-| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | 0.78% | 0.78% (no cell changed) | 0.75% (686 sg13g2_buf_2) | scripts/hold_buffers.tcl |
-| banned cells | none after the kit update | 0 | 0 | 0 | 0 | 0 | 0 | scripts/count_banned.tcl |
-| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | signoff ir |
-| throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | 16 | 16 | 16 | testbench, workload run |
-| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | added 980, removed 0, resized 0, moved 0 of 35,280 against `trg_eco2` (2.78%) | none of 36,260 against `trg_eco3`; Metal1 to Metal4 and Via1 to Via3 differ | new base layers | eco/count_changes.tcl, mask list |
-| `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | as `trg_eco2` | as `trg_eco2`, active high or low by `INVERT` | as `trg_eco4` | testbench |
-| SRAM input slew | macro limit (5% under from `trg_eco2` on) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | 0.54 ns | 0.54 ns | 0.492 ns of 0.565 (5% under 0.5952); `A_DOUT` at most 12.6 fF of 64 | signoff electrical |
+| target | limit | base `trg` (run 05) | `trg_eco` (run 06) | `trg_eco2` (run 08) | `trg_eco3` (run 10) | `trg_eco4` (run 12) | `trg_deep` (run 16) | `trg_deep_compact` (run 18) | source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| frequency | clk_smp 120 MHz, hclk 50 MHz | met in func and shift at every corner | met | met | met | met | met | met | signoff slack |
+| worst setup slack | 0 | +0.460 ns | +0.320 ns | +0.317 ns | +0.312 ns | +0.312 ns | +0.311 ns (0.2 ns kept for later changes) | +0.544 ns | signoff slack |
+| worst hold slack | 0 | +0.004 ns | +0.003 ns | +0.019 ns | +0.020 ns | +0.020 ns | +0.038 ns | +0.043 ns | signoff slack |
+| clock uncertainty | setup 3% of each period, hold 50 ps | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | in the SDC | signoff sdc |
+| input and output delays | as specified per port | met | met | met | met | met | met | met | signoff slack and sdc |
+| clk_smp insertion delay | at most 2.7 ns | 2.242 ns slow, 0.929 ns fast | 2.322 / 0.957 ns | 2.307 / 0.952 ns | 2.308 / 0.952 ns | 2.308 / 0.952 ns | 2.347 / 0.983 ns (plan 2.5 ns) | 2.247 / 0.951 ns (bar 2.5 ns) | scripts/clock_latency.tcl |
+| clk_smp skew | at most 0.6 ns | 0.514 ns slow, 0.198 ns fast | 0.553 / 0.211 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.535 / 0.204 ns | 0.359 / 0.132 ns (plan 0.55 ns) | 0.354 / 0.152 ns (bar 0.55 ns) | scripts/clock_latency.tcl |
+| trigger latency | at most 9 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles at both polarities | 8 cycles at both polarities | 8 cycles at both polarities | testbench, every run |
+| freeze | trigger register to all eight rings in one cycle | met, no multicycle path | met | met | met | met | met | met | signoff slack |
+| hold buffers | under 8% of cell area | 0.80% (696 sg13g2_buf_2) | 0.80% | 0.80% | 0.78% | 0.78% (no cell changed) | 0.75% (686 sg13g2_buf_2) | 0.82% (748 sg13g2_buf_2) | scripts/hold_buffers.tcl |
+| banned cells | none after the kit update | 0 | 0 | 0 | 0 | 0 | 0 | 0 | scripts/count_banned.tcl |
+| static IR drop | 3% per rail | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | 0.07% | 0.08% | signoff ir |
+| throughput | 16 samples per clk_smp cycle | 16 | 16 | 16 | 16 | 16 | 16 | 16 | testbench, workload run |
+| changed instances | under 10% of the frozen netlist | | 1 of 35,204 (0.003%) | added 140, removed 64, resized 0, moved 0 of 35,204 against `trg_eco` (0.58%) | added 980, removed 0, resized 0, moved 0 of 35,280 against `trg_eco2` (2.78%) | none of 36,260 against `trg_eco3`; Metal1 to Metal4 and Via1 to Via3 differ | new base layers | `trg_deep`'s netlist in a new floorplan | eco/count_changes.tcl, mask list |
+| `trig_out` pulse | W = 1 to 16 cycles, rising in cycle c + 8 | one cycle | one cycle | 1 to 16 cycles, low at least 18 - W cycles between pulses | as `trg_eco2` | as `trg_eco2`, active high or low by `INVERT` | as `trg_eco4` | as `trg_eco4` | testbench |
+| SRAM input slew | macro limit (5% under from `trg_eco2` on) | 0.535 ns of 0.5952 | 0.594 ns | 0.542 ns | 0.54 ns | 0.54 ns | 0.492 ns of 0.565 (5% under 0.5952); `A_DOUT` at most 12.6 fF of 64 | 0.407 ns of 0.565; `A_DOUT` at most 14.5 fF of 64 | signoff electrical |
 
 Size and cost: 35,204 placed standard cells at the base (787,375 um2) with NUM_TERMS 6, die 2054.40 x 1300.32 um
 (2.671 mm2) at every level. Power on the workload is 72.5 mW at the base, 73.4 mW at `trg_eco` and `trg_eco2`, and
@@ -78,7 +86,26 @@ cells with their ties, and the repair, tree and hold buffers of the flow), again
 record, capture and drain: 45.5 us against 24.1 us for the drain of 4,096 beats instead of 2,048. That is 3.56 uJ
 a record against 1.80 uJ, or 3.48 nJ against 3.52 nJ for each sample of a channel kept.
 
+`trg_deep_compact` (run 18) has 37,466 placed standard cells and 831,719 um2 of them, against `trg_deep`'s 37,573
+and 833,035 um2, with the same 1,121,464 um2 of macros, in a die of 2200.80 x 1391.04 um (3,061,401 um2 against
+3,636,417 um2: 575,016 um2 or 15.8% saved), with 2,346,879 um of wire against 2,370,800 um. On the same workload test
+and activity window (45.47 us, one record captured and drained) its power is 78.19 mW against 78.34 mW, or 3.555 uJ
+against 3.562 uJ a record, in sign-off's power check.
+
 ## Status
+
+`trg_deep_compact` was closed in its first run, run 18 (`runs/r18_compact_closure.rst`, scripts of commit 495a5b1).
+Its synthesized netlist equals `trg_deep`'s (MD5 469b615b15d5eb4513b484fb785c1925, `make compact-synth-check`), and its design file carries
+`trg_deep`'s sources and bench runs. At global route the band had no overflow, setup was +0.325 ns, and the map gave
+no reason to change `trg_deep`'s placement settings. On run 18's database, `signoff run signoff/trg_deep_compact.toml
+--record` passed 30 checks, its 5 faults caught, and failed only rebuilt, which ran before the views were copied to
+`views/trg_deep_compact`; `--only rebuilt` then passed. Setup is +0.544 ns (func, slow) and +5.81 ns (shift), hold
++0.043 ns, `A_DOUT` at most 14.5 fF and the SRAM inputs at most 0.407 ns of 0.565 ns. Every own check passed on it:
+clk_smp insertion 2.247 / 0.951 ns and skew 0.354 / 0.152 ns at the slow / fast corner, hold buffers 0.82%, no
+banned cell, scan shift through 16 chains, the four-state reset simulation of RTL and netlist, the floorplan check
+(62.0%, read data at most 39.4 um from their pins, no register in the corner strips), the spare check, the
+two-cycle read report (256 of 256) and the trunk widths. Release 1.5, with all seven levels rebuilt from a clean
+checkout, is recorded in `runs/r19_release_1_5.rst`.
 
 Release 1.4 is commit 28bc45f. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
 the locked limits beside it, `make signoff RELEASE=1` rebuilt all six levels in 160 minutes and gave SIGNOFF PASS with the
@@ -194,11 +221,24 @@ Known weaknesses:
   net's capacitance, and long parallel runs on Metal5 extract at up to twice the fitted mean; the 500 um wire
   limit and 0.3 ns of setup margin stand for that, and a later change of the derivative should measure the gap
   again (`make deep-estimate-gap`). Setup slack is +0.311 ns against the 0.2 ns kept for later changes.
-- A probe of the read mutants built the derivative's bench with Verilator's random initial values
-  (`--x-initial unique`, seeds 1 to 3). The unmutated design failed one run of 36 (seed 2, `+test=workload`: no
-  `trig_out` for the trigger sample in cycle 3960) exactly as the mutant did. Its cause, a register without reset
-  whose power-up value reaches the trigger, or the bench, was not looked into; sign-off's bench and the four-state
-  reset simulations start from known or unknown values and pass.
+- Random power-up values: `make xinit-regression` runs every bench run of the base, of `trg_eco4`'s copy and of
+  the derivative's copy for seeds 1 to 8 with Verilator's random initial values and the reset's edge modelled
+  (`--x-initial-edge`), 288 runs in about two minutes, and all pass; `make xinit-fault` shows it failing once
+  `occurrence_setting` loses its reset. Both run in `make signoff`. An earlier probe without the edge model failed
+  `+test=workload` in seeds 2 and 11 of 12 at every level's RTL: with both the reset synchronizer's output flop
+  and `rst_n` powered up at 0, the simulator sees no falling edge, and the 316 registers that `rst_n` clears behind
+  a clock gate keep random values. A reset pin acts on its level, so silicon clears them; the specification's
+  section Random initial values names the registers. The bridge's power-up window at the resets' minimum lengths
+  is argued there and not simulated.
+- `trg_deep_compact` (run 18): the margin stage's route left a load pin of two clock trunk nets without a recorded
+  connection, with no violation reported; the stage now extracts its routed database and routes such nets again,
+  rule nets included (the second route took the two trunk nets). Why the router touched the trunk beside the
+  rerouted `rst_smp_n` branch was not found. The compact level keeps `trg_deep`'s layer RC, because the mean error
+  fell (15.7% to 15.4%) and the worst path's estimate became pessimistic (0.160 ns); the largest optimistic gap
+  among the 200 worst endpoints grew from +0.372 to +0.472 ns, on endpoints with at least +0.544 ns of extracted
+  slack. Its trunk keeps 8 segments at default width (12 after detailed routing). The ring read check and the read
+  mutants run on the derivative's sources, which it shares, and are not repeated for it. Only the 62% outline was
+  tried.
 - The clock trunk's non-default rule is off while the ECO routes run, and a net routed without its rule is written
   back without it: in `trg_eco`, `trg_eco2`, `trg_eco3` and `trg_eco4`, all 40 trunk segments are at the layer's
   default width (`TAPER` in the DEF), 38 of them at the rule's width in `trg` (`scripts/trunk_widths.py` on each
@@ -266,7 +306,7 @@ of each mode); the LEF and Liberty files are committed under `views/` and held t
 check, and `make check-views` compares every port arc of the committed late and early Liberty views with flat timing
 of each level's database. The top reads the late view of a corner with `read_liberty -max` and the early view with
 `read_liberty -min`, and applies no derate of its own to the block (*Mariazell-TRG integration notes*, section
-Accuracy of the Liberty views). `make signoff` rebuilds all five levels and the derivative from a clean build, runs the sign-off
+Accuracy of the Liberty views). `make signoff` rebuilds all five levels, the derivative and its compact level from a clean build, runs the sign-off
 command on each level and then the project's own checks (`make checks`) on each database: clock insertion delay and
 skew at every corner and mode (with the new sinks of `trg_eco2` and the spare flops of `trg_eco3` listed),
 hold-buffer area and banned cells, a scan shift simulation through all 16 chains, a four-state reset simulation, and
@@ -298,10 +338,23 @@ views-trg_deep`, `make update-views-trg_deep` and `make check-views-trg_deep` wr
 adds the derivative's lock, design and bench checks, its flow through global placement, `signoff run --early` on
 that database, its floorplan check, the read path report on the placed database and the ring read check.
 
+The compact level builds with `make compact-final`, which runs the derivative's stages and margin stage under
+`compact/config.mk` (the derivative's settings with the smaller outline and the floorplan check's 62% target) in the
+flow variants `compact` and `compact_final`, with stamps and reports of its own. `make compact-synth-check` compares
+its synthesized netlist and design file with the derivative's, `make compact-checks`, `make compact-read-paths` and
+`make compact-trunk-widths` run the derivative's own checks on its database, `make compact-estimate-gap` measures the
+estimate gap on it (and `make compact-layer-rc` would write a fit of its own to `compact/layer_rc.tcl`), and `make
+views-trg_deep_compact`, `make update-views-trg_deep_compact` and `make check-views-trg_deep_compact` handle its views.
+`make route-use` writes the global-route use by layer and region and the congestion map of a database
+(`ROUTE_USE_ODB`, default the compact level's `5_1_grt.odb`). `make ci` adds the compact level's lock, design and
+bench checks, its netlist comparison, its flow through global placement, `signoff run --early` and its floorplan
+check. `make signoff` builds the compact level beside the derivative's sign-off and adds its own checks, the views
+check and the random-initial-value regression with its bad input (`make xinit-regression`, `make xinit-fault`).
+
 ## Tools
 
 - `signoff`, the installed sign-off command. Only its verdict SIGNOFF PASS, at each of the levels `trg`, `trg_eco`,
-  `trg_eco2`, `trg_eco3`, `trg_eco4` and `trg_deep`, counts as signed off. The project writes no copy of its checks.
+  `trg_eco2`, `trg_eco3`, `trg_eco4`, `trg_deep` and `trg_deep_compact`, counts as signed off. The project writes no copy of its checks.
 - OpenROAD-flow-scripts, with the project's own Tcl hooks in `flow/` and the ECO in `eco/`.
 - Yosys, with its built-in slang frontend.
 - Verilator and Icarus Verilog.
