@@ -2007,3 +2007,19 @@ and ``scripts/route_use.py``), which also draws the congestion map. Adjusted
 use leaves out the share of each gcell that the layer adjustments reserve
 (0.65 on Metal2, 0.5 on Metal3, 0.15 above). Detailed routing starts only
 with no overflow and at least 0.3 ns of setup slack at global route.
+
+The compact level closed with the derivative's settings in its first run
+(run 18 in ``runs/``): no overflow and +0.325 ns of setup slack at global
+route, then setup +0.544 ns and hold +0.043 ns on sign-off's extraction,
+``clk_smp`` insertion 2.247 ns and skew 0.354 ns at the slow corner, and
+every SRAM input at most 0.407 ns. Its estimate gap against its own
+extraction is no larger than ``trg_deep``'s (mean error 15.4% against
+15.7%, the worst path's estimate pessimistic by 0.160 ns), so it reads
+``deep/layer_rc.tcl`` as released.
+
+The margin stage extracts its routed database once more after its route,
+and routes again every net whose extraction leaves a load pin out. Run 18's
+route had left two clock trunk nets beside the rerouted ``rst_smp_n`` branch
+in that state with no violation reported. A rule net may be routed again
+because the stage's route keeps the rules; ``trg_deep``'s database has no
+such net and passes through unchanged.
