@@ -286,7 +286,8 @@ of `trg_eco3`, the lock, design and bench checks of the polarity copy (`signoff/
 global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or a broken
 supply), `signoff run --early` of `trg` and `trg_eco` on the placed database and of `trg_eco2` on its synthesized
 netlist, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. The
-build folder `build/` can be a link to a cache.
+build folder `build/` can be a link to a cache. From a clean clone of commit 5c9ff03 with an empty `HOME`, `.ci/run`
+took 19 min 53 s with nothing else running on the machine's 15 cores.
 
 `make final` builds the base to GDS. `make eco` derives the updated kit (`eco/kit_update.py`: banned cells found in
 the installed Liberty, extraction rules and layer RC with Metal1 to Metal5 capacitance x1.12), reports what the
