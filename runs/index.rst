@@ -304,3 +304,12 @@ table.
      - 0
      - 831,719
      - r18_compact_closure.rst
+   * - 19
+     - release 1.5, seven levels from a clean checkout with the locked files and the faults planted
+     - +0.460 / +0.320 / +0.317 / +0.312 / +0.312 / +0.311 / +0.544 (sign-off)
+     - 0
+     - +0.004 / +0.003 / +0.019 / +0.020 / +0.020 / +0.038 / +0.043 (sign-off)
+     - 0
+     - 0
+     - 787,375 / 787,377 / 788,707 / 808,310 / 808,310 / 833,035 / 831,719
+     - r19_release_1_5.rst

@@ -95,7 +95,8 @@ against 3.562 uJ a record, in sign-off's power check.
 ## Status
 
 `trg_deep_compact` was closed in its first run, run 18 (`runs/r18_compact_closure.rst`, scripts of commit 495a5b1).
-Its synthesized netlist equals `trg_deep`'s (MD5 469b615b15d5eb4513b484fb785c1925, `make compact-synth-check`), and its design file carries
+Its synthesized netlist equals `trg_deep`'s (MD5 469b615b15d5eb4513b484fb785c1925 in that checkout; the sum follows
+the build folder's path, which the netlist's source attributes carry; `make compact-synth-check`), and its design file carries
 `trg_deep`'s sources and bench runs. At global route the band had no overflow, setup was +0.325 ns, and the map gave
 no reason to change `trg_deep`'s placement settings. On run 18's database, `signoff run signoff/trg_deep_compact.toml
 --record` passed 30 checks, its 5 faults caught, and failed only rebuilt, which ran before the views were copied to
@@ -104,15 +105,23 @@ no reason to change `trg_deep`'s placement settings. On run 18's database, `sign
 clk_smp insertion 2.247 / 0.951 ns and skew 0.354 / 0.152 ns at the slow / fast corner, hold buffers 0.82%, no
 banned cell, scan shift through 16 chains, the four-state reset simulation of RTL and netlist, the floorplan check
 (62.0%, read data at most 39.4 um from their pins, no register in the corner strips), the spare check, the
-two-cycle read report (256 of 256) and the trunk widths. Release 1.5, with all seven levels rebuilt from a clean
-checkout, is recorded in `runs/r19_release_1_5.rst`.
+two-cycle read report (256 of 256) and the trunk widths. `trg_deep_compact` is signed off by the release run below.
+
+Release 1.5 is commit 7c8b579. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
+the locked files beside it, `make signoff RELEASE=1` rebuilt all seven levels in 185 minutes and gave SIGNOFF PASS
+with the release bars for `trg` (32 checks passed), `trg_eco` (33), `trg_eco2` (33), `trg_eco3` (33), `trg_eco4`
+(33), `trg_deep` (32) and `trg_deep_compact` (32), sign-off's lock, faults and record checks included (69 faults
+caught over the seven levels). Every own check passed, the random-initial-value regression and its bad input
+included, and the run ended with exit status 0. The databases of all seven levels equal those of runs 05, 06, 08,
+10, 12, 16 and 18 (`runs/r19_release_1_5.rst`). Nothing is pending at any level. Commits after 7c8b579 are docs and
+records only.
 
 Release 1.4 is commit 28bc45f. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
 the locked limits beside it, `make signoff RELEASE=1` rebuilt all six levels in 160 minutes and gave SIGNOFF PASS with the
 release bars for `trg` (32 checks passed), `trg_eco` (33), `trg_eco2` (33), `trg_eco3` (33), `trg_eco4` (33) and `trg_deep`
 (32), sign-off's lock, faults and record checks included (58 faults over the released levels and 6 of `trg_deep`
 caught). Every own check, the spare checks, the netlist reset simulation, the clock coupling list, the mask list, the views check of each level and the derivative's read path report, ring read check and trunk width count passed, and the run ended with exit status 0. The databases of all six levels equal those of runs 05, 06, 08, 10, 12 and 16
-(`runs/r17_release_1_4.rst`). `trg_deep` is signed off. Commits after 28bc45f are docs and records only.
+(`runs/r17_release_1_4.rst`). `trg_deep` is signed off.
 
 Release 1.3 is commit 5a112a9. From a fresh clone of it with an empty build folder, an empty `HOME` and a copy of
 the locked limits beside it, `make signoff RELEASE=1` rebuilt all five levels in 150 minutes and gave SIGNOFF
