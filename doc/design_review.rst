@@ -717,7 +717,7 @@ run named.
        buffers, as in ``trg_deep`` (``deep/macros.tcl`` on the smaller
        outline, 144.6 um strips). The planned insertion is about 2.34 ns.
      - floorplan check item corner strips, spare check and own clock check
-       on trg_deep_compact (run 18); fault
+       on trg_deep_compact (runs 18 and 19); fault
        floorplan_register_in_corner_strip
    * - C2
      - The floorplan check held utilization to 52 +- 1.5%, so every compact
@@ -726,9 +726,9 @@ run named.
      - The check reads the target from the level's setting
        ``TRG_FLOORPLAN_UTILIZATION``, 52% when unset; the compact level sets
        62%.
-     - floorplan check on trg_deep_compact (62.0%, run 18); fault
+     - floorplan check on trg_deep_compact (62.0%, runs 18 and 19); fault
        floorplan_at_the_derivative_utilization (a 52% floorplan fails it);
-       the released levels' checks unchanged in the release run
+       the released levels' checks unchanged in release run 19
    * - C3
      - ``make deep-estimate-gap`` and ``make deep-layer-rc`` read and write
        ``trg_deep``'s files, so a renewed fit after a compact route would
@@ -738,13 +738,13 @@ run named.
        RC and the output file as parameters; ``make compact-estimate-gap``
        and ``make compact-layer-rc`` measure and fit the compact level
        alone, and a fit of its own would go to ``compact/layer_rc.tcl``.
-     - gap table of run 18 in its record; trg_deep equal to run 16 in the
-       release run
+     - gap table of run 18 in its record; trg_deep equal to run 16 in
+       release run 19
    * - C4
      - The locked open-items list has the single row ``*``, which matches
        any item of any level, so a released level's regression could be
        listed and CI would still pass.
      - serious
      - No row is listed for any level. The release bars allow nothing open.
-     - SIGNOFF PASS with the release bars at all seven levels in the release
-       run
+     - SIGNOFF PASS with the release bars at all seven levels in release
+       run 19
