@@ -228,7 +228,7 @@ Second review
      - serious
      - A presented beat stays unchanged, the beats already issued are
        delivered, and one more read ends the record with ``rd_last``. At most
-       9 beats follow the abort.
+       9 beats follow the abort, a beat presented at the abort included.
      - bench run test=commands (abort after some beats with the presented
        beat held, and before the first beat is taken)
    * - \(d)

@@ -1032,8 +1032,8 @@ chip:
      - 16 cycles
      - 17 cycles (bound 16 cycles after it reaches the rings, kept)
    * - beats after an ABORT in a drain
-     - at most 9
-     - at most 9 (bound 16)
+     - at most 9, a beat presented at the abort included
+     - at most 9, a beat presented at the abort included (bound 16)
    * - power on the workload, typical corner
      - 74.75 mW over 24.1 us, 1.80 uJ a record
      - 78.34 mW over 45.5 us, 3.56 uJ a record (run 16)

@@ -107,7 +107,7 @@ Ports
      - 1
      - in
      -
-     - fabric clock, 50 MHz, asynchronous to clk_smp
+     - fabric clock, at most 50 MHz, asynchronous to clk_smp
    * - ``hresetn``
      - 1
      - in
@@ -246,19 +246,20 @@ occurrence there.
 In A-only mode (``SEQ_MODE`` = 0) each occurrence of A is counted. In
 A-then-B mode (``SEQ_MODE`` = 1) an occurrence of A at sample m opens a window
 of W = ``SEQ_WINDOW`` + 1 samples, and an occurrence of B at a sample j with
-m < j <= m + W completes the sequence, which is counted at j. Another
-occurrence of A while the window is open restarts it. An occurrence of A at
-the sample where a sequence is counted is ignored. After each counted
-occurrence or sequence at sample j, occurrences of A at samples j+1 to j+H are
-ignored, with H = ``HOLDOFF`` (0 to 1023). The counted occurrence number
-N = ``OCCURRENCE`` + 1 (1 to 256) triggers, and its sample is the trigger
-sample.
+m < j <= m + W completes the sequence, which is counted at j and closes the
+window. Another occurrence of A while the window is open restarts it. An
+occurrence of A at the sample where a sequence is counted is ignored. After
+each counted occurrence or sequence at sample j, occurrences of A at samples
+j+1 to j+H are ignored, with H = ``HOLDOFF`` (0 to 1023). The counted
+occurrence number N = ``OCCURRENCE`` + 1 (1 to 256) triggers, and its sample
+is the trigger sample.
 
 After the trigger sample, the rings write P more valid samples and freeze.
 The record then holds, for every channel, the 512 valid samples that end with
 the P-th sample after the trigger sample, and the trigger sample is entry
 511 - P of the record (0 is the oldest). With P = 0 the trigger sample is the
-last entry. The state is then DRAIN.
+last entry, and, for a trigger sample at the ports in cycle c, the state is
+POST in cycles c + 7 and c + 8 and DRAIN from c + 9.
 
 Commands
 --------
@@ -320,8 +321,8 @@ second trigger is an ABORT that leaves the first trigger in place, followed
 by an ARM with FORCE. Counted from the rise of the first pulse, the ABORT
 takes effect no earlier than that cycle, and the ARM at least 11 cycles
 later, because every configuration write passes the four-phase handshake of
-the bridge, with two-flop synchronizers in each direction, whatever the
-hclk frequency. The sample that the ARM forces then reaches ``trig_out`` 7
+the bridge, with two-flop synchronizers in each direction, at any hclk up
+to 50 MHz. The sample that the ARM forces then reaches ``trig_out`` 7
 cycles after the ARM takes effect.
 
 Polarity
@@ -373,9 +374,10 @@ where e[ch][t] is the 16-bit entry of channel ch below. ``rd_last`` is high on
 beat 2047 only. A beat is taken at a rising edge with ``rd_valid`` and
 ``rd_ready`` both high. Once ``rd_valid`` is high, ``rd_valid``, ``rd_data``
 and ``rd_last`` stay unchanged until the beat is taken. With ``rd_ready``
-held high, the block presents one beat every cycle. The first beat is
-presented within 16 cycles of the last post-trigger sample reaching the
-rings. After beat 2047 is taken, the state returns to IDLE.
+high, each taken beat is followed by the next in the following cycle, up to
+the beat with ``rd_last``. The first beat is presented within 16 cycles of
+the last post-trigger sample reaching the rings. The state is IDLE from the
+second cycle after the one in which beat 2047 is taken.
 
 .. list-table::
    :header-rows: 1
@@ -544,11 +546,12 @@ high) when any of the following holds:
 - the clk_smp domain is in reset when the request reaches it. The access then
   has no effect.
 
-Any other transfer is carried across to the clk_smp domain with ``hreadyout``
-low, and ends with OKAY within 16 data phase cycles, the OKAY cycle
-included. Read data is valid in the
-cycle with ``hreadyout`` high. A write takes ``hwdata`` in its first data
-phase cycle. Writes to ``ID`` and ``STATUS`` are ignored and end with OKAY.
+A transfer rejected for size, alignment or address gets the ERROR response in
+its first two data phase cycles. Any other transfer is carried across to the
+clk_smp domain with ``hreadyout`` low, and ends within 16 data phase cycles,
+the last cycle included, with OKAY, or with ERROR when the clk_smp domain is
+in reset. Read data is valid in the cycle with ``hreadyout`` high. A write
+takes ``hwdata`` in its first data phase cycle. Writes to ``ID`` and ``STATUS`` are ignored and end with OKAY.
 ``hrdata`` is 0 outside a read's last data phase cycle.
 
 Resets
@@ -643,8 +646,8 @@ entries or beats changes as follows.
      - on beat 2,047 only
      - on beat 4,095 only
    * - state returns to IDLE
-     - when beat 2,047 is taken
-     - when beat 4,095 is taken
+     - from the second cycle after the one in which beat 2,047 is taken
+     - from the second cycle after the one in which beat 4,095 is taken
 
 Bit 9 of ``POST_COUNT`` reads back what was written, and in the earlier
 levels it reads 0, so software can tell the depth by writing 0x3FF and

@@ -316,7 +316,8 @@ the last one issued, and tags it with ``rd_last``. Beats already issued are
 delivered unchanged and in order, including a beat that is presented and not
 yet taken. If the beat with ``rd_last`` has already been issued (beat 2047 or
 an earlier final read), the abort changes nothing. At most 9 beats follow the
-abort, and the drain ends when the final beat is taken.
+abort, a beat presented at the abort included, and the drain ends when the
+final beat is taken.
 
 Clocks, resets and the crossing
 -------------------------------
@@ -1679,8 +1680,8 @@ without a spare, and the skid buffer still never overflows, whatever
 (bench figure ``first_beat_cycles``, 16 in ``trg_eco4``), which is about 10
 cycles after that sample reaches the rings, within the interface's bound of
 16. On ``drain_abort`` the readout still issues one more read, so at
-most 8 issued beats and that one, 9 in all, follow the abort, within the
-interface's bound of 16.
+most 8 issued beats, a beat presented at the abort included, and that one,
+9 in all, follow the abort, within the interface's bound of 16.
 
 SRAM input margin
 ~~~~~~~~~~~~~~~~~

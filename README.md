@@ -187,8 +187,8 @@ Known weaknesses:
   reset synchronizer, which no ECO touched. The SRAM input slews are at least 8.9% under the macro's limit. On
   `trg_eco` the thin margins of release 1.0 remain (hold
   +0.003 ns, SRAM input slew 0.594 ns against 0.5952 ns), since its database does not change.
-- The low time between two pulses is derived as at least 18 - W cycles for any `hclk`; the bench runs `hclk` at
-  50 MHz only and measures 16 cycles at W = 16, so the derived bound itself is not reached in simulation.
+- The low time between two pulses is derived as at least 18 - W cycles for any `hclk` up to 50 MHz; the bench runs
+  `hclk` at 50 MHz only and measures 16 cycles at W = 16, so the derived bound itself is not reached in simulation.
 - The view generator and `scripts/check_views.tcl` share the flat-timing code in `scripts/port_arcs.tcl`, so an error
   there would not be caught by the check. Its late figures were compared with `report_checks` and with
   `write_timing_model` without derates, and its early figures with `report_checks -path_delay min` on three outputs
