@@ -551,8 +551,9 @@ its first two data phase cycles. Any other transfer is carried across to the
 clk_smp domain with ``hreadyout`` low, and ends within 16 data phase cycles,
 the last cycle included, with OKAY, or with ERROR when the clk_smp domain is
 in reset. Read data is valid in the cycle with ``hreadyout`` high. A write
-takes ``hwdata`` in its first data phase cycle. Writes to ``ID`` and ``STATUS`` are ignored and end with OKAY.
-``hrdata`` is 0 outside a read's last data phase cycle.
+takes ``hwdata`` in its first data phase cycle. Writes to ``ID`` and
+``STATUS`` are ignored and end with OKAY. ``hrdata`` is 0 outside a read's
+last data phase cycle.
 
 Resets
 ------

@@ -387,8 +387,8 @@ new request until the acknowledge has fallen.
      -
      - 95 ns (4.75 cycles)
 
-An access therefore ends within 13 ``hclk`` cycles, inside the limit given in
-*Mariazell-TRG interface*, section AHB-Lite slave.
+At ``hclk`` 50 MHz an access therefore ends within 13 cycles, inside the
+limit given in *Mariazell-TRG interface*, section AHB-Lite slave.
 
 The ``clk_smp`` half is reset by neither ``rst_smp_n`` nor ``hresetn``
 directly. It reads the domain's ``rst_n`` as data through its own two-flop
