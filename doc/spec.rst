@@ -1679,9 +1679,9 @@ without a spare, and the skid buffer still never overflows, whatever
 ``trg_eco4``, 17 cycles after the last post-trigger sample was at the ports
 (bench figure ``first_beat_cycles``, 16 in ``trg_eco4``), which is about 10
 cycles after that sample reaches the rings, within the interface's bound of
-16. On ``drain_abort`` the readout still issues one more read, so at
-most 8 issued beats, a beat presented at the abort included, and that one,
-9 in all, follow the abort, within the interface's bound of 16.
+16. On ``drain_abort`` the readout still issues one more read, so the at
+most 8 beats already issued, a beat presented at the abort included, and
+that read, 9 in all, follow the abort, within the interface's bound of 16.
 
 SRAM input margin
 ~~~~~~~~~~~~~~~~~
